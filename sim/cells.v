@@ -9,7 +9,7 @@ module ICGx1_ASAP7_75t_R (
   reg enable_latched;
 
   // transparent while CLK is low
-  always @(CLK or ENA or SE)
+  always @*
     if (!CLK)
       enable_latched <= ENA | SE;
 
