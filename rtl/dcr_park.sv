@@ -1,0 +1,264 @@
+// Parking buffer. Reports that arrive ahead of their sequence or their order
+// wait here. A lookup from U0 marks every entry with its key and sequence,
+// and marked entries are offered one at a time to the arbiter as replays. An
+// entry that waits PARK_AGE cycles unmarked starts an expiry search, which
+// offers the lowest parked sequence of its key as an expired replay.
+module dcr_park
+  import dcr_pkg::*;
+#(
+  parameter int PARK_ENTRIES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [15:0] park_age,
+
+  // from U0
+  input  logic        insert_valid,
+  input  parked_t     insert,
+  input  logic        lookup_valid,
+  input  logic [31:0] lookup_key,
+  input  logic [15:0] lookup_sequence,
+
+  // to the arbiter
+  output logic        replay_valid,
+  output slot_t       replay_slot,
+  input  logic        replay_pop,
+
+  output logic [5:0]  occupancy
+);
+
+  localparam int N = PARK_ENTRIES;
+
+  // Expiry search states
+  localparam logic [1:0] EXPIRY_IDLE = 2'd0;
+  localparam logic [1:0] EXPIRY_MATCH = 2'd1;
+  localparam logic [1:0] EXPIRY_NARROW = 2'd2;
+  localparam logic [1:0] EXPIRY_PICK = 2'd3;
+
+  logic [N-1:0] entry_valid;
+  logic [N-1:0] entry_marked;
+  logic [N-1:0] entry_expired;
+  logic [N-1:0] entry_aged;
+  logic [N-1:0] entry_clk;
+  parked_t      entry_report [N];
+  logic [15:0]  entry_stamp [N];
+
+  logic [15:0]  now;
+  logic [N-1:0] store;
+  logic [N-1:0] hit;
+  logic [N-1:0] due;
+  logic [N-1:0] pending;
+  logic [N-1:0] offer;
+  logic [N-1:0] freed;
+  logic [N-1:0] expire;
+
+  // Lowest set bit, one-hot
+  function automatic logic [N-1:0] lowest(input logic [N-1:0] bits);
+    logic [N-1:0] below;
+    below = '0;
+    for (int i = 1; i < N; i++) begin
+      below[i] = below[i-1] | bits[i-1];
+    end
+    lowest = bits & ~below;
+  endfunction
+
+  // Insert into the lowest free entry
+  assign store = insert_valid ? lowest(~entry_valid) : '0;
+
+  // Entry data on gated clocks
+  for (genvar i = 0; i < N; i++) begin : g_entry
+    dcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    parked_t     report;
+    logic [15:0] stamp;
+
+    always_ff @(posedge entry_clk[i]) begin
+      report <= insert;
+      stamp <= now;
+    end
+
+    assign entry_report[i] = report;
+    assign entry_stamp[i] = stamp;
+  end
+
+  // Lookup
+  // An insert and a lookup presented together come from one record, which
+  // either parks or applies, so a lookup never needs the insert of its own
+  // cycle: the report parked one record earlier is stored by then.
+  always_comb begin
+    for (int i = 0; i < N; i++) begin
+      hit[i] = lookup_valid && entry_valid[i] && entry_report[i].key == lookup_key && entry_report[i].sequence == lookup_sequence;
+    end
+  end
+
+  // Age
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      now <= 16'd0;
+    end else begin
+      now <= now + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_aged <= '0;
+    end else begin
+      for (int i = 0; i < N; i++) begin
+        entry_aged[i] <= !store[i] && (now - entry_stamp[i]) >= park_age;
+      end
+    end
+  end
+
+  assign pending = entry_marked | entry_expired;
+  assign due = entry_valid & ~pending & entry_aged;
+
+  // Replay offer, held until the arbiter takes it
+  logic [N-1:0] offer_next;
+  logic         offer_load;
+  parked_t      offer_report;
+  logic         offer_expired;
+  slot_t        offer_slot;
+
+  assign offer_load = !replay_valid || replay_pop;
+  assign offer_next = lowest(entry_valid & pending & ~offer);
+  assign freed = replay_pop ? offer : '0;
+
+  always_comb begin
+    offer_report = '0;
+    offer_expired = 1'b0;
+    for (int i = 0; i < N; i++) begin
+      offer_report = offer_report | (offer_next[i] ? entry_report[i] : '0);
+      offer_expired = offer_expired | (offer_next[i] && entry_expired[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+      offer <= '0;
+    end else if (offer_load) begin
+      replay_valid <= offer_next != '0;
+      offer <= offer_next;
+    end
+  end
+
+  always_comb begin
+    offer_slot = '0;
+    offer_slot.source = SOURCE_REPLAY;
+    offer_slot.expired = offer_expired;
+    offer_slot.kind = offer_report.kind;
+    offer_slot.rejected = offer_report.rejected;
+    offer_slot.key = offer_report.key;
+    offer_slot.price = offer_report.price;
+    offer_slot.quantity = offer_report.quantity;
+    offer_slot.sequence = offer_report.sequence;
+    offer_slot.place = key_place(offer_report.key);
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer_load) begin
+      replay_slot <= offer_slot;
+    end
+  end
+
+  // Expiry search. The source entry's key selects the candidates, and the
+  // sequence bits are narrowed from the top, one bit a cycle, so the lowest
+  // sequence remains. Candidates that leave meanwhile drop out.
+  logic [1:0]   expiry_state;
+  logic [N-1:0] expiry_source;
+  logic [N-1:0] candidate;
+  logic [N-1:0] candidate_live;
+  logic [N-1:0] candidate_zero;
+  logic [N-1:0] winner;
+  logic [3:0]   expiry_bit;
+  logic [31:0]  expiry_key;
+
+  always_comb begin
+    expiry_key = '0;
+    for (int i = 0; i < N; i++) begin
+      expiry_key = expiry_key | (expiry_source[i] ? entry_report[i].key : 32'd0);
+    end
+    candidate_live = candidate & entry_valid;
+    for (int i = 0; i < N; i++) begin
+      candidate_zero[i] = candidate_live[i] && !entry_report[i].sequence[expiry_bit];
+    end
+    winner = lowest(candidate_live);
+  end
+
+  assign expire = (expiry_state == EXPIRY_PICK && (expiry_source & due) != '0) ? winner & ~pending : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expiry_state <= EXPIRY_IDLE;
+    end else begin
+      case (expiry_state)
+        EXPIRY_IDLE: begin
+          if (due != '0) begin
+            expiry_state <= EXPIRY_MATCH;
+          end
+        end
+        EXPIRY_MATCH: begin
+          expiry_state <= EXPIRY_NARROW;
+        end
+        EXPIRY_NARROW: begin
+          if (expiry_bit == 4'd0) begin
+            expiry_state <= EXPIRY_PICK;
+          end
+        end
+        default: begin
+          expiry_state <= EXPIRY_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (expiry_state)
+      EXPIRY_IDLE: begin
+        expiry_source <= lowest(due);
+      end
+      EXPIRY_MATCH: begin
+        for (int i = 0; i < N; i++) begin
+          candidate[i] <= entry_valid[i] && entry_report[i].key == expiry_key;
+        end
+        expiry_bit <= 4'd15;
+      end
+      EXPIRY_NARROW: begin
+        candidate <= candidate_zero != '0 ? candidate_zero : candidate_live;
+        expiry_bit <= expiry_bit - 4'd1;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // Entry flags
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_marked <= '0;
+      entry_expired <= '0;
+    end else begin
+      entry_valid <= (entry_valid & ~freed) | store;
+      entry_marked <= (entry_marked | hit) & ~freed & ~store;
+      entry_expired <= (entry_expired | expire) & ~freed & ~store;
+    end
+  end
+
+  // Occupancy
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      occupancy <= 6'd0;
+    end else begin
+      occupancy <= occupancy + 6'(insert_valid) - 6'(replay_pop);
+    end
+  end
+
+endmodule
