@@ -238,7 +238,9 @@ module dcr_engine
     .drain        (drain)
   );
 
-  dcr_update u_update (
+  dcr_update #(
+    .PARK_ENTRIES (PARK_ENTRIES)
+  ) u_update (
     .clk                  (clk),
     .rst_n                (rst_n),
     .issue_valid          (issue_valid),
