@@ -1,6 +1,6 @@
 // Input stream register with a two-entry skid and the key hash. The ready
-// output comes straight from a register, so a record offered while the head
-// is held goes into the skid entry and ready falls for the next cycle.
+// output comes straight from a register, so a record taken while the head is
+// held goes into the skid entry, and ready stays low until the skid empties.
 module dcr_input
   import dcr_pkg::*;
 (
@@ -50,20 +50,18 @@ module dcr_input
   // Skid control
   assign accept = in_valid & ready & core_ready;
   assign head_free = !head_valid | head_pop;
+  assign skid_valid = !ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
-      skid_valid <= 1'b0;
       ready <= 1'b1;
       taken <= 1'b0;
     end else begin
       if (head_free) begin
         head_valid <= skid_valid | accept;
-        skid_valid <= 1'b0;
         ready <= 1'b1;
       end else if (accept) begin
-        skid_valid <= 1'b1;
         ready <= 1'b0;
       end
       taken <= accept;
@@ -79,7 +77,7 @@ module dcr_input
         head_slot <= in_slot;
       end
     end
-    if (accept && !head_free) begin
+    if (accept) begin
       skid_slot <= in_slot;
     end
   end
