@@ -1,0 +1,653 @@
+Drop-copy reconciliation engine
+===============================
+
+The engine keeps each account's reserved and filled notional in step with the
+exchange. Order events (new, cancel, replace) arrive from the order path and
+execution reports (fill, partial fill, cancel acknowledgment, reject) from the
+drop-copy parser, each on a 128-bit valid/ready stream. Every record is looked
+up in a 4,096-entry open-order table, the order and its account's exposure
+are updated, and one 128-bit delta word per record goes to the risk gate. A
+report that arrives ahead of its sequence or its order waits in a parking
+buffer and is replayed when the gap closes. AXI4-Lite on a control clock of
+half the rate carries configuration, counters and exposure readback.
+
+The block is built flat as one level, ``dcr_engine``, in ASAP7 on a
+seven-layer metal stack (M1 to M7) at 900 MHz. It holds about 48,000 placed
+cells and 20 SRAM macros. What is seen at the ports and registers, including
+the record formats, the outcome codes and the effect of every record, is
+specified in *Interface of the drop-copy reconciliation engine*. This page
+describes how the block does it and derives its sizes and margins, its
+floorplan, clocking and power grid.
+
+Both SRAM views in the kit are typical-only. Every figure below that rests on
+them (SRAM timing, the exposure loop and the macro power) is an estimate until
+it has been measured on a routed database.
+
+Units
+-----
+
+=====================  ====================================================
+Module                 Contents
+=====================  ====================================================
+``dcr_input``          one stream's two-entry skid buffer and the key hash,
+                       used twice
+``dcr_arbiter``        issue stage I1, bank write credits, output credits
+``dcr_table``          the eight banks and the join of their results (B2)
+``dcr_bank``           request register (B0), two ways, tag compare and way
+                       select (B1), three-entry write buffer
+``dcr_sram_way``       wrapper of one ``fakeram_256x128``
+``dcr_update``         slot delay line, forwarding history and stage U0
+``dcr_multiplier``     stages M0 and M1, two 32 x 24 lanes
+``dcr_exposure``       stage E1, four register files, one-cycle update
+``dcr_regfile``        wrapper of one ``fakeregfile_128x64``
+``dcr_park``           parking buffer, replay offer and expiry search
+``dcr_output``         output FIFO and the ``delta_*`` port
+``dcr_control``        AXI4-Lite slave and the control half of the
+                       handshake, on ``clk_ctl``
+``dcr_control_core``   core half of the handshake, registers and counters
+``dcr_init``           reset sweep of the table and the exposure store
+``dcr_clock_gate``     wrapper of the ``ICGx1`` clock gate
+=====================  ====================================================
+
+SRAMs and clock gates are only used through their wrappers. The block has no
+synchronizer, since both clocks are synchronous.
+
+Record flow
+-----------
+
+Once the arbiter issues a record, it moves one stage a cycle to the output
+FIFO and nothing after the arbiter stalls. Every hazard is settled either by
+forwarding or by a check at issue, so no stall signal has to fan out across
+the pipeline. The table lists the edge at which each stage's register is
+loaded. A record is accepted into its skid buffer at edge A, and the arbiter
+issues it at edge E = A+1 at the earliest.
+
+=======  =======  ===================  ======================================
+Stage    Edge     Place                Work
+=======  =======  ===================  ======================================
+I0       A        at the stream pins   skid entry, key hashed into bank, set
+                                       and tag
+I1       E        arbiter              replay, control slot, or the order and
+                                       report streams in turn, credit checks
+B0       E+1      bank mouth           the addressed bank registers the set
+(SRAM)   E+2      way macros           both ways of the set are read
+B1       E+3      bank mouth           tag compare on both ways, way select
+B2       E+4      centre               the live bank's result is joined
+U0       E+5      centre               forwarding, sequence check, order
+                                       state, park decision, write-back,
+                                       credit returns, product operands
+M0       E+6      centre, east side    first half of both products
+M1       E+7      centre, east side    deltas formed, exposure read
+E1       E+8      exposure cluster     forward select, 64-bit add, exposure
+                                       write
+O0       E+9      delta pins           word loaded into the output register
+=======  =======  ===================  ======================================
+
+``delta_valid`` rises after edge E+9 = A+10, so the word can be taken at edge
+A+11. That is 11 cycles from acceptance, against the risk gate's window of
+12. A record that loses the round robin to the other stream waits one more
+cycle, which is contention and outside the bound.
+
+The arbiter issues at most one slot a cycle, with a replay first, then a
+control slot, then the two streams in turn (the stream that was not issued
+last goes first). With both streams offered every cycle, keys spread over the
+banks, ``delta_ready`` high and nothing parked, the arbiter issues every
+cycle, so the block takes one record per cycle from the two streams together.
+The credits below are sized so that this never waits.
+
+Order table
+-----------
+
+The key is 32 bits. We fold it with ``f = key[10:0] ^ key[21:11] ^
+key[31:22]`` and take the bank from ``f[2:0]``, the set from ``f[10:3]`` and
+the stored tag from ``key[31:11]``. The tag and the place give the key back,
+so the table needs no other key bits. Each of the eight banks holds 256 sets
+of two ways, one ``fakeram_256x128`` a way, which gives 4,096 entries in 16
+macros. An entry is exactly one SRAM word.
+
+=======  ==================  ================================================
+Bits     Field               Meaning
+=======  ==================  ================================================
+20:0     tag                 ``key[31:11]``
+27:21    account             0 to 127
+28       side                0 buy, 1 sell
+60:29    price               order price
+84:61    open quantity       quantity still open
+108:85   filled quantity     quantity filled so far
+124:109  next sequence       next expected report sequence
+127:125  state               0 free, 1 open, 2 cancel pending
+=======  ==================  ================================================
+
+A way hits when its tag matches and its state is not free. A new order takes
+the first free way of its set, and a third order to a full set is refused.
+
+Write buffers and credits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs are single-port, and a record writes its entry back about four
+cycles after it was read. Each bank therefore keeps a write buffer. Reads win
+the SRAM, and the oldest buffered write drains in any cycle in which the
+bank's B0 register holds no read. A busy flag from the buffer would reach the
+arbiter too late to stop the records already issued, so the arbiter keeps
+write credits for each bank (``BANK_CREDITS``). A record takes its bank's
+credit at issue. The credit comes back by a registered notice when the write
+drains, or from U0 when the record writes nothing to the table.
+
+The loop sets the number. A write decided at U0 is registered at E+5 and
+registered again at the bank at E+6, since the wire is long. It drains in the
+next cycle if no read is in the way and reaches the SRAM at E+7. The drain
+notice is registered at that edge and counted at E+8, so the credit serves a
+new issue at E+9. The loop is therefore 9 cycles (7 for a record that writes
+nothing). In the workload every group of eight issued records covers the
+eight banks once, so each bank gets one record every 8 cycles and needs two
+credits to cover a 9-cycle loop. We keep three, so that keys that cluster for
+a few cycles don't stop the streams. The buffer depth equals the credits,
+three writes a bank, and it can never overflow. A run of fills on one order
+goes to one bank and is held to three records in 9 cycles, while the other
+stream keeps issuing.
+
+Forwarding history
+~~~~~~~~~~~~~~~~~~
+
+A record reads its ways at E+2, but earlier writes to its set may still be in
+flight or buffered. U0 therefore keeps the writes (bank, set, way and entry)
+of the last six U0 cycles and, for each way of the record's set, replaces the
+SRAM result with the newest matching write. The tag compare is then redone
+for that way.
+
+The depth comes from the longest stay that the credits allow. A write decided
+in U0 cycle s reaches its SRAM at edge s+3 at the earliest. Each of the
+bank's two other credits can hold it back by one cycle at most, either by a
+read that wins or by an older write that drains first, and a credit that
+comes back is reused too late to add a third cycle. The write therefore lands
+by edge s+5. A record whose U0 cycle is u read its ways at edge u-2, so it
+may miss a write decided in any of the U0 cycles u-1 to u-6, and six cycles
+are needed.
+Five would lose the write that two other records held back. To keep U0 within
+the cycle, the older five entries are matched a cycle early, at B2, and U0
+only checks the write of the cycle just before it.
+
+Because forwarding works per set and way, two new orders to one set in
+consecutive cycles take different ways. The second sees the first one's write
+and finds that way used.
+
+Update and products
+-------------------
+
+U0 holds all record semantics of the interface specification (section
+Processing). It decides the outcome code, the new entry and its write-back,
+a park insert or a park lookup, the credit returns and the operands of the
+two multiplier lanes. A fill quantity above the open quantity is clipped with
+a 24-bit compare here, so that the open quantity never wraps.
+
+Each lane forms a 32 x 24 product over M0 and M1, and M1 forms a signed
+57-bit reserved delta and an unsigned 56-bit filled delta. In the table ``P``
+and ``O`` are the order's price and open quantity, and ``p`` and ``q`` the
+record's price and quantity.
+
+=========================  ==========================  =====================
+Record                     Lane A                      Lane B
+=========================  ==========================  =====================
+new                        ``p x q``, reserved up
+replace                    ``p x q``, reserved up      ``P x O``, reserved
+                                                       down
+fill                       ``P x O``, reserved down    ``p x q``, filled up
+partial fill               ``P x min(q, O)``,          ``p x q``, filled up
+                           reserved down
+cancel acknowledgment      ``P x O``, reserved down
+reject of a new order      ``P x O``, reserved down
+reject of a replace        ``p x q``, reserved up      ``P x O``, reserved
+                                                       down
+=========================  ==========================  =====================
+
+A cancel and a reject of a cancel change only the order's state. A reject of
+a replace carries the price and open quantity that survive at the exchange,
+so it is applied as a replace to them.
+
+Exposure store
+--------------
+
+Four ``fakeregfile_128x64`` hold the reserved and filled totals of the 128
+accounts, one file for each total and side. Each has one read and one write
+port. A record reads the two totals of its side at edge E+7 (the address comes
+from the M0 register), adds its deltas in E1, and writes both sums back at
+E+8, when the E1 result register is loaded too.
+
+The record just ahead writes at the very edge at which the next one reads, and
+the register file returns the old value. E1 therefore compares the account and
+side of the two records and, on a match, takes the previous sum from the E1
+result register instead of the read data. The compare is registered a cycle
+early, in M1. The write at E+8 is then visible to every read from E+9 on, so
+one level of forwarding is exact. The compare, the select and the 64-bit add
+must fit one cycle, because the next record of the same account has to see the
+result.
+
+==============================  =========
+Exposure loop at SS             ps
+==============================  =========
+clock period                    1,111
+setup uncertainty               -33
+register file clock to output   240 (218 in the view, with the 10%
+                                derate of a typical-only view)
+forward select                  30
+64-bit add                      250
+wire                            60
+register file setup             55 (50 in the view, with 10% added)
+total                           635
+margin                          443
+==============================  =========
+
+With a slower adder of 410 ps, built from RVT cells alone, the loop is 795
+ps, which still leaves 283 ps. Control slots read through the same path, so
+an exposure readback sees every record issued before it.
+
+Parking buffer
+--------------
+
+A report whose sequence is above its order's next expected sequence, or whose
+order is not in the table, is parked and gives no delta word yet. U0
+registers the insert at E+5 and the park unit stores it in the lowest free
+entry at E+6. A parked record returns its output credit at once, since its
+word will come from its replay, and its bank credit, since it writes nothing.
+
+Lookup and replay
+~~~~~~~~~~~~~~~~~
+
+Whenever a record applies to an order or enters a new one, U0 presents a
+lookup of (key, new expected sequence) at E+5, and the park unit compares it
+against every stored entry in that cycle. A hit marks the entry. Marked
+entries are offered to the arbiter one at a time, the lowest-numbered entry
+first. A replay issues ahead of both streams and takes a bank and an output
+credit like a new record. An entry is freed at the edge at which its replay issues.
+
+The timing closes the race that a plan with a lookup inside U0 would have.
+When report 5 parks at U0 and report 4 of the same order follows one cycle
+later, the insert of report 5 is stored at the very edge at which the lookup of
+report 4 is presented, so the lookup finds it. An insert and a lookup never
+come from two records in one cycle, since a record either parks or applies.
+The same holds for a report one cycle ahead of its new order, and for a report
+that parks in the cycle in which its predecessor's replay applies.
+
+Expiry and the gap rule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each entry's age counts ``clk`` cycles from its insert, and a hit stops it.
+An unmarked entry whose age reaches ``PARK_AGE`` (1,024 after reset) starts
+an expiry search. The search takes the expired entry's key, narrows the
+sequences of all entries with that key one bit a cycle, and marks the lowest
+as an expired replay. It takes about 20 cycles and runs for one entry at a
+time. The marked entry can't be picked again, so every report leaves exactly
+once.
+
+U0 decides the outcome of an expired replay. If the order is open and the
+sequence is above the expected one, the report is applied with code 1 (gap)
+and the expected sequence becomes its sequence plus one, which then looks up
+the successor as usual. A report lost to overflow or expiry thus costs one
+flagged word and the order goes on. Take an order that expects 4 while report
+5 overflows. Report 4 applies, and reports 6 and 7 park. When report 6
+expires it is applied with code 1, the order expects 7, and report 7 is
+replayed at once. An expired replay is never parked again. With no open order
+of its key it leaves with code 8 (stale), and with a sequence below the
+expected one with code 4. If the lost report was the order's last, nothing
+follows it, so the order stays open. Its code 7 word carries the key and
+sequence for the risk gate.
+
+Overflow and size
+~~~~~~~~~~~~~~~~~
+
+U0 counts the buffer as full when the stored entries and the insert presented
+in the same cycle (stored at the next edge) reach ``PARK_ENTRIES``. A report
+that must park then leaves at once with code 7 and is not applied, so a full
+buffer never holds back the streams.
+
+``PARK_ENTRIES`` moves the size of the block most. It is 16 in the plan, and
+8 to 32 are accepted. Each entry costs about 130 flops (the 110-bit report, a
+16-bit age stamp and its flags) and a 48-bit compare, about 66 um2 with scan
+flops. The size is chosen from the area of the first synthesis run and entered
+here. *The PARK_ENTRIES figure comes from the first synthesis run.*
+
+Output buffer and credits
+-------------------------
+
+The E1 result register feeds the output FIFO, whose head word sits in the
+register that drives ``delta_data``. The arbiter keeps output credits, one
+for each FIFO word (``OUTPUT_WORDS``). A record, a replay and an expired
+replay each take one at issue. A record that parks returns its credit from
+U0, and its replay takes a new one. Control slots make no word and need no
+credit. ``delta_ready`` only drains the FIFO, which can therefore never
+overflow.
+
+The loop again sets the depth. A record issued at E is loaded into the head
+register at E+9 and can leave at E+10. The pop notice is registered at that
+edge and counted at E+11, so the credit serves a new issue at E+12. At one
+record a cycle the arbiter therefore needs 12 credits. We use 16 words, the
+next power of two, which leaves four for replays issued in a burst.
+
+When ``delta_ready`` is held low, the credits run out and the arbiter stops
+issuing, and then the skid buffers fill and the ready outputs fall. A parked
+report whose lookup hit meanwhile has stopped ageing, so it can't expire
+while its replay waits for a credit.
+
+Control
+-------
+
+The AXI4-Lite slave runs on ``clk_ctl`` and takes one transaction at a time,
+with a read ahead of a write offered at the same edge. The registers,
+counters and ``PARK_AGE`` live in the core domain. The two halves talk over a
+four-phase level handshake. The control half raises a request with its
+address, data and strobes held, the core half answers with an acknowledge and
+its response, and each then drops its level. Every level that one half samples
+is a register output of the other. ``clk_ctl`` rises on every other rising
+edge of ``clk``, so a path between the halves is timed as one ``clk`` cycle.
+
+The core half answers a register access at once. A read of a low exposure
+word takes a control slot at I1 with priority over the streams, reads at E1 like a record with the same forwarding, and returns all
+64 bits at E+8. The control half keeps the upper 32 bits and answers a later
+read of a high word from that copy without the core. Software reads the low
+word first and then the high word, so both halves come from one total.
+
+A control reset clears the slave and its half of the handshake, and the core
+keeps running with its configuration. If the request falls before the
+acknowledge rises, the core half marks the request abandoned. It still lets
+the slot retire, drops its result, and holds ``busy`` high until then. The
+control half raises a new request only while ``busy`` and the acknowledge are
+low and the core is ready, so an old readback can never answer a later
+access. While the core is in reset or sweeping, the control half answers an
+access that needs the core with SLVERR and raises no request.
+
+Resets and the sweep
+--------------------
+
+``rst_n`` and ``rst_ctl_n`` are active low and synchronous to their own
+clock. Every register has a synchronous reset or none, since no ASAP7 scan
+flop has an asynchronous one.
+
+A core reset empties the skid buffers, the pipeline, the output FIFO and the
+parking buffer, and clears the counters and ``PARK_AGE``. When ``rst_n``
+rises, ``dcr_init`` sweeps the tables for 256 cycles (``SWEEP_CYCLES``). Each
+cycle it writes zero to one set of every bank and both ways at once, and to
+one address of all four register files. No slot is issued during the sweep.
+``core_ready`` is registered and rises a cycle after the sweep ends, and the
+ready outputs and STATUS bit 0 follow, within 260 cycles after ``rst_n``
+rises.
+
+A control reset clears only the AXI slave, the control half of the handshake
+and the high-word copy. The core half then abandons an access in flight as
+described under Control.
+
+No port may take a transfer while the logic behind it is in reset. Because
+the resets are synchronous, a registered ready would still be high in the
+first cycle of reset and accept a record that the same edge clears. Each
+ready output is therefore gated by its own reset input. ``order_ready`` and
+``report_ready`` are the skid's registered ready ANDed with ``rst_n`` and
+``core_ready``, ``delta_valid`` is ANDed with ``rst_n``, and the AXI ready
+outputs with ``rst_ctl_n``.
+
+These gates make a path from each reset pin to the outputs, which is why the
+resets have budgets of their own. With ``rst_n`` at 350 ps and the outputs at
+500 ps, the route from the west edge to the three gated outputs on the south
+edge has 1,111 - 33 - 350 - 500 = 228 ps. ``delta_valid`` sits about 340 um
+east of the west edge, so that net is routed with wide upper-layer wire and
+buffered along the south of the logic band, and ``rst_n`` is the southmost
+pin of the west edge. For ``rst_ctl_n`` the same sum gives
+2,222 - 33 - 1,000 - 1,000 = 189 ps, for a path that stays near the west
+edge.
+
+Clocks
+------
+
+``clk`` is the 900 MHz core clock (1,111 ps). ``clk_ctl`` is the 450 MHz
+control clock (2,222 ps), an edge-aligned divide-by-two from the chip clock
+unit. Both are declared on their ports with aligned waveforms and timed
+together, with uncertainty of 33 ps for setup and 8 ps for hold, and 5%
+derates on cells and nets (10% on the SRAM cells, whose views are
+typical-only). The ports on ``clk_ctl`` are the AXI4-Lite ports and
+``rst_ctl_n``, and they get that clock at the boundary.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers, so they don't
+move with the insertion delay. Minimum delays are 0.
+
+=============  ==============  ===========  ==========  ===========
+Ports          Edge and layer  Clock        Input (ps)  Output (ps)
+=============  ==============  ===========  ==========  ===========
+``order_*``    south, M5       ``clk``      445         500
+``report_*``   south, M5       ``clk``      555         500
+``delta_*``    south, M5       ``clk``      555         500
+``axi_*``      west, M4        ``clk_ctl``  1,000       1,000
+``rst_n``      west, M4        ``clk``      350
+``rst_ctl_n``  west, M4        ``clk_ctl``  1,000
+=============  ==============  ===========  ==========  ===========
+
+No figure is given for ``delta_ready``, so it takes the largest stated input
+delay.
+
+Tree plan
+~~~~~~~~~
+
+Both clocks enter on the west edge. The ``clk`` tree runs east along the logic
+band. Its loads are the input registers and the arbiter in the west and middle
+thirds, the mouth logic under each of the eight channels, the update pipeline
+and multiplier at the centre, the exposure cluster east of centre and the
+output FIFO at the delta pins. Long-lived enabled registers (parking entries,
+FIFO words, write buffer entries and the configuration) hang behind ``ICGx1``
+gates, one a word or entry.
+
+The SRAM clock pins are taken off the macro tree and hung on the register
+tree, so that the ways and register files are clocked like the registers that
+talk to them. A way's clock pin is on M4 at the top of the macro, 84 um from
+the channel mouth, and the channel has no cells. An unbuffered M5 leaf from
+the mouth gives about 130 ps of slew against the 60 ps limit. Each way
+therefore gets its own buffer at the mouth and a leaf on M7 at 0.16 um, the
+narrowest width in the LEF's width table that passes. Its 84 um are about
+210 ohm and 17 fF, which with the 25 fF pin add about 15 ps of slew to the
+buffer's own. At the minimum width of 0.032 um the leaf would be 1,050 ohm and
+the slew near 80 ps. The slew at every SRAM and register-file clock pin is
+checked in the clock tree run record.
+
+The ``clk_ctl`` tree is small (the AXI slave and the control half) and
+would arrive early, so it is balanced to the insertion delay of the ``clk``
+tree, and the two stay edge-aligned at the registers. What remains between
+them is timed like any skew, both ways.
+
+Test
+----
+
+Every flop becomes a scan flop, in 16 chains balanced to within one flop. With
+about 11,000 flops a chain holds about 690 and shifts in 3.5 us. In
+``shift`` mode ``scan_en`` is 1 and both clock ports carry the 200 MHz test
+clock (5.0 ns). The scan ports stand in the RTL, with ``scan_out`` tied low
+until the flow stitches the chains after placement, and chains are ordered by
+placement.
+
+The ``SDFH`` scan flops have only QN, so the data inverts at every flop and
+the scan shift simulation expects that. A chain that passes from the ``clk``
+tree to the ``clk_ctl`` tree, or back, gets a lockup latch at that point,
+since the two trees differ in insertion delay in shift mode. The clock gates
+take ``scan_en`` as their test enable, so gated flops shift with the others.
+
+No tester figure is given for the scan ports, so half of the 5.0 ns period
+goes outside the block at each end. ``scan_in`` and ``scan_en`` have an input
+delay of 2.5 ns and ``scan_out`` an output delay of 2.5 ns. The other 2.5 ns
+cover the first and last link of a chain, at most a core width from the west
+edge.
+
+Power grid
+----------
+
+The chip grid reaches the block as M7 strap pins, and the IR analysis feeds
+from them. The limit is 3% of the 0.7 V supply, 21 mV, on each rail. The block
+is a single level, so the whole 21 mV is ours, measured from the pins.
+
+The load is the SRAM figure that the analysis takes, 16 x 3.0 mW for the ways
+and 4 x 1.8 mW for the register files, 55.2 mW, and about 60 mW of logic.
+The logic figure is an estimate until the workload's activity gives the real
+one. The 115 mW draw 165 mA, and we plan each rail for 170 mA. The logic
+averages 2.8 uA/um2 over the logic band, and we size the grid for twice that
+(5.6 uA/um2), because the centre and the bank mouths are denser than the
+rest. A way draws 4.3 mA over its 16.72 x 84 um.
+
+=======  ========  ===============================  ============================
+Layer    Width     Pitch of a VDD and VSS pair      Where
+=======  ========  ===============================  ============================
+M1       0.018 um  0.54 um (cell rails)             logic band
+M5       0.12 um   10.8 um (225 tracks)             logic band
+M5       0.12 um   8.36 um, two pairs a macro       over every macro, to reach
+                                                    its M4 supply stripes
+M6       0.544 um  10.88 um (170 tracks)            logic band, and in segments
+                                                    over each macro
+M7       0.544 um  21.22 um, 16 pairs               full height, block pins
+=======  ========  ===============================  ============================
+
+The M7 pitch is half a bank pair. The first pair stands 10.6 um from the
+row's west end, so every M7 strap lies over a way and the outermost ones are
+15 um from the core edges. No strap enters a channel. Over the macro row the
+grid is drawn for each macro alone, so M6 doesn't cross the channels either.
+Vias between M6 and M7 take the cut pitch that the kit's V6 spacing needs.
+
+The drop adds up layer by layer. Each figure is the worst point of that layer
+at twice the average logic density. The sheet resistances are those of the
+kit's extraction rules, except M1, where we take the platform's larger
+correlation value of 70 ohm/um.
+
+======================================================  ========
+Part of the path                                         mV
+======================================================  ========
+M1 rail between M5 straps 10.8 um apart                 3.1
+via stack M1 to M5 (32 uA a crossing, about 42 ohm)     1.4
+M5 strap between M6 straps 10.88 um apart               3.4
+vias M5 to M6                                           0.2
+M6 strap between M7 straps 21.22 um apart               2.4
+vias M6 to M7                                           0.3
+M7 pins                                                 0
+total, middle of the block                              10.8
+total, near the east and west edges                     13.2
+======================================================  ========
+
+Near the east and west edges the outermost M7 straps stand 15 um in, and
+that length of M6 is fed from one side only, which gives 4.8 mV instead of
+2.4 mV. At the average density the drop is about half of these figures. A way adds about 1.5
+mV in the M5 straps over it and 0.8 mV in its M6 segments, well inside the
+logic band's figure. The margin of 8 mV or more covers the logic estimate.
+The grid costs about 4% of the M5 tracks, 12% of M6 and 8% of M7 in the logic
+band, and 5% of M5 over the macros.
+
+Floorplan
+---------
+
+The outline is derived from the area at 52% starting utilization. The
+placement check measures utilization on the scan-mapped netlist with taps, as
+(cells + taps + macros) over the core, so we size from the same figure. The
+first synthesis still has plain flops, and the sizing adds the difference to
+each ``SDFH`` twin (about 0.073 um2 a flop, some 800 um2 in all).
+
+====================================  =====================================
+Figure                                Value
+====================================  =====================================
+macro area                            16 x 16.72 x 84.0 um plus
+                                      4 x 8.36 x 33.6 um = 23,595 um2
+cell area (estimate, scan flops)      11,000 flops at 0.3645 um2 and
+                                      37,000 other cells at 0.09 um2,
+                                      about 7,340 um2
+taps                                  about 5,700 at 0.029 um2, 170 um2
+core at 52%                           31,100 / 0.52 = 59,810 um2, and
+                                      59,904 um2 in whole rows and sites
+core and die                          core 348.3 x 172.0 um, die 352.6 x
+                                      176.3 um with a margin of 2.16 um
+macro row                             16 x 16.72 um plus 8 channels of
+                                      9.0 um = 339.5 um
+width check                           348.3 um against 339.5 um, 8.8 um
+                                      spare
+====================================  =====================================
+
+The die is the 2:1 rectangle, and the core is inset by 2.16 um (8 rows and 40
+sites) on each side. The real counts are entered here. *The cell count, the
+flop count and the cell area come from the first synthesis run.*
+
+The sizing script fails when the core is narrower than the macro row, and the
+floorplan is then redesigned. The utilization is never changed to make room.
+The row needs no clearance, since the outer ways turn their backs to the core
+edges. The check fails when the scan-mapped cell area is below about 5,750
+um2, some 22% under the estimate. Sized from plain flops, the core would still
+be 344 um wide and the row would fit, but the block would start at 53.2%
+instead of 52%. With ``PARK_ENTRIES`` at 8 the core is about 345.7 um wide at
+the estimate, and at 32 about 354.2 um, so every accepted size passes at the
+estimated cell area.
+
+Macro row
+~~~~~~~~~
+
+The 16 ways fill a row along the north edge, flush with it and centred in the
+core. Each bank is a facing pair. Way 0 is mirrored (MY, pins east), then
+comes a channel of 9.0 um with no standard cells, then way 1 (R0, pins west).
+Bank 0 is westmost, and pairs abut back to back, since no pins face there.
+
+Only M5 to M7 cross the row. M5 and M7 run north-south and M6 east-west, and
+M6 and M7 also carry the grid. A mouth of 9 um has about 430 usable tracks on
+M3, M5 and M7 at the platform's layer adjustment of 0.25. A pair has 256 read
+data nets and about 140 request nets, which would fill it to over 90%. The
+read data pins are in the bottom 37 um of each macro, nearest the logic, and
+only they use the mouth, which fills it to about 60%. Address, write data and
+enables run north over the pair on M5 or M7 and turn into the channel on M6
+at their pin rows, 39 to 84 um up. The clock leaves climb the channel on M7.
+Congestion at the mouths is judged at global route with the congestion map.
+
+Logic band
+~~~~~~~~~~
+
+The logic band is the southern 88 um. Each bank's mouth logic (B0, B1, the
+write buffer and the clock buffers of its ways) sits under its channel. The
+exposure store is two facing pairs of register files at the top of the band,
+under the back-to-back joints of banks 4 and 5 and of banks 5 and 6, where no
+channel opens. A gap of 10.8 um under the row lets the mouth logic of banks 4
+to 6 spread past them. The input registers sit at their pins, the arbiter
+between the order and report groups, and the parking buffer between the
+arbiter and the centre. The update pipeline and the multiplier sit at the
+centre, the output FIFO at the delta pins, and the control unit at the west
+edge. Rows narrower than 14 um beside a macro are removed, since they get no
+taps.
+
+Pins
+~~~~
+
+The south edge abuts the message router and carries the three streams on M5 in
+the router's order. From west to east the pins are ``order_data[0]`` to
+``order_data[127]``, ``order_valid`` and ``order_ready``, then the same for
+``report_*`` and for ``delta_*`` (with ``delta_valid`` before
+``delta_ready``). The pitch is 0.864 um, 18 M5 tracks. A group of 130 pins
+spans 111.5 um and is centred in its third of the edge, which is 117.5 um
+wide.
+
+The west edge carries 145 pins on M4 in its lower half, at 0.48 um (10 M4
+tracks), which makes a span of 69 um. From the south they are ``rst_n``, the
+AXI4-Lite channels in the order of write address, write data, write response,
+read address and read data (each bus LSB first, then valid and ready), then
+``rst_ctl_n``, ``clk_ctl`` and ``clk``, then ``scan_en``, ``scan_in[0]`` to
+``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``.
+
+Budgets
+-------
+
+=====================  ========================================================
+Budget                 Figure
+=====================  ========================================================
+exposure loop          635 ps of the 1,078 ps left after uncertainty, and 795
+                       ps with an RVT adder
+bank to centre         bank 0's mouth is about 150 um from the centre and 40 um
+                       above it, one buffered cycle from B1 to B2
+issue to bank 7        about 270 um from the arbiter to the farthest mouth,
+                       one buffered cycle from I1 to B0
+reset to ready         228 ps for ``rst_n`` to ``delta_valid``, about 340 um
+latency                11 cycles of the 12 allowed
+throughput             one record per cycle, with 3 bank credits against a
+                       9-cycle loop and 16 output credits against 12
+power                  55.2 mW of SRAMs and about 60 mW of logic (estimate),
+                       170 mA a rail at 0.7 V
+IR drop                10.8 to 13.2 mV of 21 mV a rail at twice the average
+                       logic density
+SLVT                   at most 28% of instances, with RVT as the primary
+                       flavour, and LVT and SLVT where the timing needs them
+utilization            52% at the start, measured with scan flops and taps
+=====================  ========================================================
