@@ -288,9 +288,9 @@ flagged word and the order goes on. Take an order that expects 4 while report
 expires it is applied with code 1, the order expects 7, and report 7 is
 replayed at once. An expired replay is never parked again. With no open order
 of its key it leaves with code 8 (stale), and with a sequence below the
-expected one with code 4. If the lost report was the order's last, nothing
-follows it, so the order stays open. Its code 7 word carries the key and
-sequence for the risk gate.
+expected one with code 4. A report lost to overflow that was its order's
+last has no successor to expire, so that order stays open. Its code 7 word
+carries the key and sequence for the risk gate.
 
 Overflow and size
 ~~~~~~~~~~~~~~~~~

@@ -1,0 +1,163 @@
+Design review
+=============
+
+Before design work the plan was read against the requirements in three
+passes, covering ordinary operation, limits, errors and mode changes, and the
+budgets. Each pass worked concrete cases through the plan, and eight faults
+were shown (rows 1 to 8). A second reading of the plan added four cases (rows
+9 to 12), and each of them held. The plan was fixed for all twelve, and the
+fixes stand in the block specification and the interface specification.
+
+The last column names what covers each row. A ``+test=`` name is a run of the
+testbench, the pipeline and message models run with ``make model``, and the
+flow runs keep their records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Records go to one bank in a run of cycles, for example fills on one
+       order. Each owes a write a few cycles after issue, reads win the SRAM,
+       and a busy flag from the write buffer reaches the arbiter too late. A
+       third write meets a full two-entry buffer, and an insert or fill is
+       lost without a flag.
+     - high
+     - Three write credits per bank at the arbiter, taken at issue and
+       returned when the write drains or U0 writes nothing. The buffer holds
+       three writes against a 9-cycle loop, and the forwarding history keeps
+       the writes of the last six U0 cycles.
+     - Pipeline model (same-bank burst, and the history depth).
+       ``+test=hazards`` (fill burst on one order, new orders and fills to one
+       bank). ``+test=workload`` (no wait for a credit).
+   * - 2
+     - Reports 5 and 4 of one order issue back to back. With the lookup made
+       inside U0, report 5 is not yet parked when report 4 applies and looks
+       for sequence 5. Nothing looks again, so report 5 and all later ones
+       expire. A report one cycle ahead of its new order, a report that parks
+       as its predecessor's replay applies, and the full check with one entry
+       free fail the same way.
+     - high
+     - U0 registers both the insert and the lookup, and an insert is stored
+       at the edge at which the next record's lookup is presented. The full
+       check also counts the insert not yet stored.
+     - Pipeline model (the three cases). ``+test=hazards`` (swapped pair,
+       report one cycle ahead of its order, report parking as its
+       predecessor replays).
+   * - 3
+     - ``rst_ctl_n`` pulses while an exposure readback is in the pipeline.
+       Both halves of the handshake look idle, and the old result answers
+       the next access with OKAY and the wrong data.
+     - high
+     - The core half marks the request abandoned, lets its slot retire, drops
+       the result and holds ``busy`` until then. The control half raises no
+       request while ``busy`` is high.
+     - ``+test=control_reset`` (reset between a readback's issue and its
+       return, then at once a read of another address).
+   * - 4
+     - ``delta_ready`` stays low until the output credits run out. A parked
+       report whose lookup hit waits for a credit, reaches the age limit and
+       expires too, so it leaves twice, or its entry is reused and the fill
+       is lost.
+     - high
+     - A hit stops the entry's age and keeps it out of the expiry search.
+       The entry is freed when its replay issues, and an expired replay
+       passes I1 and takes a credit like any record.
+     - ``+test=backpressure`` (long backpressure with a replay pending and a
+       short ``PARK_AGE``). Pipeline model.
+   * - 5
+     - ``rst_n`` falls while a record is offered. The registered ready is
+       still high in the first reset cycle, so the record is taken at the
+       edge that clears the skid buffer, and lost. The AXI ready outputs do
+       the same under ``rst_ctl_n``, and the accepted request never gets a
+       response.
+     - medium
+     - Each ready output, and ``delta_valid``, is gated by its own reset
+       input. ``rst_n`` has a 350 ps budget so that the outputs keep their
+       500 ps.
+     - ``+test=core_reset`` and ``+test=control_reset`` (each reset with
+       valid high on every input, and an access in the first cycle after
+       it). Port budgets in sign-off timing.
+   * - 6
+     - A way's clock pin is at the top of the macro, 84 um up a channel with
+       no cells. An unbuffered M5 leaf from the mouth gives about 130 ps of
+       slew against the 60 ps limit, on all 16 ways.
+     - high
+     - Each way gets its own buffer at the mouth and a 0.16 um M7 leaf, with
+       the slew checked after the tree is built.
+     - Clock tree run record (slew at every SRAM and register-file clock
+       pin).
+   * - 7
+     - The core is sized from the first synthesis, whose plain flops have
+       about 800 um2 less area than the scan flops. The 2:1 outline then
+       comes out narrower than the macro row at the smallest accepted
+       ``PARK_ENTRIES``, so an accepted size has no legal floorplan.
+     - high
+     - Utilization is measured as the placement check measures it, on the
+       scan-mapped netlist with taps. Pairs abut back to back with 9 um
+       channels, and the sizing script fails when the core is narrower than
+       the row. Utilization is never changed to make room.
+     - Floorplan sizing check, which fails on a too-narrow outline and
+       prints the widths and the utilization, and its run record.
+   * - 8
+     - An 8 um channel mouth has about 385 usable tracks on M3, M5 and M7,
+       while a pair has 256 read data nets and about 140 request nets.
+       Global routing overflows at all eight mouths.
+     - high
+     - Only the read data use the mouth. Address, write data and enables run
+       north over the pair and turn into the channel on M6 at their pin rows.
+       Grid straps stay out of the channels.
+     - Global route run record (congestion map at the mouths).
+   * - 9
+     - One lost report blocks its order until a core reset. The order
+       expects 4 and report 5 overflows. Report 4 applies, then reports 6
+       and 7 and the cancel acknowledgment all lie ahead of the expected
+       sequence, park and expire. The reserve is never released and the way
+       stays taken.
+     - high
+     - An expiry replays the lowest parked sequence of the expired report's
+       key. With its order open and the sequence above the expected one, it
+       applies with code 1 and the expected sequence moves past it, so the
+       later reports replay. A lost last report still leaves its order open,
+       and its code 7 word names the key and sequence.
+     - ``+test=overflow_expiry`` (this case, and a stale report for an
+       unknown order). Message model (lowest pick, no deadlock).
+   * - 10
+     - A buy order of 100 at 10 is replaced down to 50, leaving 500 reserved,
+       and a partial fill of 80 that the exchange made earlier then arrives.
+       Dropping it leaves filled notional 800 short and stalls the sequence.
+       Applying the planned product releases 800 from 500 and wraps the open
+       quantity.
+     - high
+     - An overfill is applied with code 2. It releases the order price times
+       the smaller of fill and open quantity, adds the whole fill to filled
+       notional, closes the order and advances the sequence.
+     - ``+test=exposure`` (500 released, 800 filled, order closed). Message
+       model (exposure totals).
+   * - 11
+     - The exchange refuses a cancel of an order of 100 at 10, and the single
+       reject action releases 1,000 from an order that can still fill. A
+       refused replace to 200 releases 2,000 where 1,000 should stay, and the
+       entry no longer holds the old price and quantity.
+     - high
+     - A reject names the refused request. A refused cancel releases nothing
+       and reopens the order. A refused replace carries the surviving price
+       and open quantity and is applied as a replace to them.
+     - ``+test=exposure`` (refused cancel, refused replace).
+       ``+test=random`` (rejects of each kind).
+   * - 12
+     - Reserved notional is 0x0_FFFF_FFFF when software reads the low word.
+       A new order adds 1 before it reads the high word, and software
+       assembles 0x1_FFFF_FFFF. Readbacks while traffic is idle never show
+       it.
+     - medium
+     - A low-word read takes all 64 bits from one control slot, and a
+       high-word read returns the upper half of that copy. The interface
+       specification gives the read order.
+     - ``+test=axi`` (readback while traffic runs, and each total read must
+       be one that existed).
