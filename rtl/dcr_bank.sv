@@ -51,7 +51,8 @@ module dcr_bank
   logic [127:0] ram_write_data;
   logic [1:0] ram_enable;
   logic ram_write;
-  entry_t way_data [2];
+  entry_t way0_data;
+  entry_t way1_data;
   logic [1:0] way_used;
   logic [1:0] way_hit;
 
@@ -162,7 +163,7 @@ module dcr_bank
     .write      (ram_write),
     .address    (ram_address),
     .write_data (ram_write_data),
-    .read_data  (way_data[0])
+    .read_data  (way0_data)
   );
 
   dcr_sram_way u_way1 (
@@ -171,16 +172,14 @@ module dcr_bank
     .write      (ram_write),
     .address    (ram_address),
     .write_data (ram_write_data),
-    .read_data  (way_data[1])
+    .read_data  (way1_data)
   );
 
   // Tag compare and way select
-  always_comb begin
-    for (int w = 0; w < 2; w++) begin
-      way_used[w] = pending_valid && way_data[w].state != STATE_FREE;
-      way_hit[w] = way_used[w] && way_data[w].tag == pending_tag;
-    end
-  end
+  assign way_used[0] = pending_valid && way0_data.state != STATE_FREE;
+  assign way_used[1] = pending_valid && way1_data.state != STATE_FREE;
+  assign way_hit[0] = way_used[0] && way0_data.tag == pending_tag;
+  assign way_hit[1] = way_used[1] && way1_data.tag == pending_tag;
 
   // B1 register, zero when idle so that the table can OR the banks
   always_ff @(posedge clk) begin
@@ -201,9 +200,9 @@ module dcr_bank
     if (!pending_valid) begin
       result_entry <= '0;
     end else if (way_hit[1]) begin
-      result_entry <= way_data[1];
+      result_entry <= way1_data;
     end else begin
-      result_entry <= way_data[0];
+      result_entry <= way0_data;
     end
   end
 
