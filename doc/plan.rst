@@ -194,15 +194,20 @@ replace                    ``p x q``, reserved up      ``P x O``, reserved
 fill                       ``P x O``, reserved down    ``p x q``, filled up
 partial fill               ``P x min(q, O)``,          ``p x q``, filled up
                            reserved down
-cancel acknowledgment      ``P x O``, reserved down
-reject of a new order      ``P x O``, reserved down
+cancel acknowledgment                                  ``P x O``, reserved
+                                                       down
+reject of a new order                                  ``P x O``, reserved
+                                                       down
 reject of a replace        ``p x q``, reserved up      ``P x O``, reserved
                                                        down
 =========================  ==========================  =====================
 
-A cancel and a reject of a cancel change only the order's state. A reject of
-a replace carries the price and open quantity that survive at the exchange,
-so it is applied as a replace to them.
+For a fill or partial fill, lane A releases the reserve and lane B adds the
+filled notional. Every other record gives a reserved delta of lane A less
+lane B, so a release alone goes on lane B with lane A at zero. A cancel and a
+reject of a cancel change only the order's state. A reject of a replace
+carries the price and open quantity that survive at the exchange, so it is
+applied as a replace to them.
 
 Exposure store
 --------------
