@@ -45,10 +45,10 @@ module dcr_control (
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
+  logic        idle;
   logic        pending;
   logic [1:0]  response_code;
   logic [31:0] high_copy;
-  logic        idle;
   logic        read_accept;
   logic        write_accept;
   logic        accept;
@@ -66,10 +66,9 @@ module dcr_control (
   logic        copy_clock;
 
   // Address and data channels
-  assign idle = !pending && !request && !axi_rvalid && !axi_bvalid;
-
   // The write channels wait for both valids and yield to a read offered in
-  // the same cycle, so these readies see the inputs through one gate.
+  // the same cycle, so these readies see the inputs through one gate. Idle
+  // is kept as its own register to keep the ready outputs short.
   assign axi_arready = idle && rst_ctl_n;
   assign axi_awready = idle && rst_ctl_n && !axi_arvalid && axi_wvalid;
   assign axi_wready = idle && rst_ctl_n && !axi_arvalid && axi_awvalid;
@@ -116,10 +115,12 @@ module dcr_control (
 
   always_ff @(posedge clk_ctl) begin
     if (!rst_ctl_n) begin
+      idle <= 1'b1;
       axi_rvalid <= 1'b0;
       axi_bvalid <= 1'b0;
       response_code <= RESP_OKAY;
     end else begin
+      idle <= (idle && !accept) || (axi_rvalid && axi_rready) || (axi_bvalid && axi_bready);
       axi_rvalid <= (axi_rvalid && !axi_rready) || (respond && !respond_write);
       axi_bvalid <= (axi_bvalid && !axi_bready) || (respond && respond_write);
       if (respond) begin

@@ -82,6 +82,7 @@ module dcr_control_core
   logic        park_age_clock;
   logic [15:0] park_age_next;
 
+  logic [7:0]  events;
   logic [31:0] orders;
   logic [31:0] reports;
   logic [31:0] deltas;
@@ -200,6 +201,16 @@ module dcr_control_core
   end
 
   // Event counters
+  // The event pulses come from across the block, so they are registered
+  // here first and each counter path starts at a local flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      events <= 8'd0;
+    end else begin
+      events <= {overflow_sent, expired_issued, replay_issued, parked, mismatch_sent, word_sent, report_taken, order_taken};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       orders <= 32'd0;
@@ -211,28 +222,28 @@ module dcr_control_core
       expiries <= 32'd0;
       overflows <= 32'd0;
     end else begin
-      if (order_taken) begin
+      if (events[0]) begin
         orders <= orders + 32'd1;
       end
-      if (report_taken) begin
+      if (events[1]) begin
         reports <= reports + 32'd1;
       end
-      if (word_sent) begin
+      if (events[2]) begin
         deltas <= deltas + 32'd1;
       end
-      if (mismatch_sent) begin
+      if (events[3]) begin
         mismatches <= mismatches + 32'd1;
       end
-      if (parked) begin
+      if (events[4]) begin
         parks <= parks + 32'd1;
       end
-      if (replay_issued) begin
+      if (events[5]) begin
         replays <= replays + 32'd1;
       end
-      if (expired_issued) begin
+      if (events[6]) begin
         expiries <= expiries + 32'd1;
       end
-      if (overflow_sent) begin
+      if (events[7]) begin
         overflows <= overflows + 32'd1;
       end
     end
