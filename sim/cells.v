@@ -9,9 +9,9 @@ module ICGx1_ASAP7_75t_R (
   reg enable_latched;
 
   // transparent while CLK is low
-  always @*
+  always_latch
     if (!CLK)
-      enable_latched <= ENA | SE;
+      enable_latched = ENA | SE;
 
   assign GCLK = CLK & enable_latched;
 
