@@ -179,6 +179,7 @@ module dcr_park
   logic [N-1:0] winner;
   logic [3:0]   expiry_bit;
   logic [31:0]  expiry_key;
+  logic         expiry_restart;
 
   always_comb begin
     expiry_key = '0;
@@ -192,11 +193,16 @@ module dcr_park
     winner = lowest(candidate_live);
   end
 
-  assign expire = (expiry_state == EXPIRY_PICK && (expiry_source & due) != '0) ? winner & ~pending : '0;
+  // A report of the same key parked during the search restarts it, so that
+  // a lower sequence that arrives late is not passed over.
+  assign expiry_restart = insert_valid && insert.key == expiry_key;
+  assign expire = (expiry_state == EXPIRY_PICK && !expiry_restart && (expiry_source & due) != '0) ? winner & ~pending : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expiry_state <= EXPIRY_IDLE;
+    end else if (expiry_state != EXPIRY_IDLE && expiry_restart) begin
+      expiry_state <= EXPIRY_MATCH;
     end else begin
       case (expiry_state)
         EXPIRY_IDLE: begin
