@@ -66,9 +66,9 @@ module dcr_control (
   logic        copy_clock;
 
   // Address and data channels
-  // The write channels wait for both valids and yield to a read offered in
-  // the same cycle, so these readies see the inputs through one gate. Idle
-  // is kept as its own register to keep the ready outputs short.
+  // A write waits for both of its valids and yields to a read offered in the
+  // same cycle, so the write readies see those inputs through one gate. Idle
+  // is a register of its own to keep the ready outputs short.
   assign axi_arready = idle && rst_ctl_n;
   assign axi_awready = idle && rst_ctl_n && !axi_arvalid && axi_wvalid;
   assign axi_wready = idle && rst_ctl_n && !axi_arvalid && axi_awvalid;

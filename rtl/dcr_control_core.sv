@@ -103,13 +103,15 @@ module dcr_control_core
 
   assign register_block = request_address[12:6] == 7'd0;
   assign register_word = request_address[5:2];
-  assign park_age_write = core_ready && request_write && register_block && (register_word == WORD_PARK_AGE);
+  assign park_age_write = request_write && register_block && (register_word == WORD_PARK_AGE);
 
   // Register read mux
   always_comb begin
     register_value = 32'd0;
     register_error = 1'b0;
-    if (!core_ready || request_write) begin
+    if (!core_ready) begin
+      register_error = 1'b1;
+    end else if (request_write) begin
       register_error = !park_age_write;
     end else if (!register_block) begin
       register_error = 1'b1;
@@ -173,7 +175,7 @@ module dcr_control_core
   end
 
   // Expiry age
-  assign park_age_load = !rst_n || (start_answer && park_age_write);
+  assign park_age_load = !rst_n || (start_answer && core_ready && park_age_write);
 
   always_comb begin
     park_age_next = park_age;
