@@ -144,7 +144,7 @@ module dcr_control (
       axi_rdata <= 32'd0;
     end else if (high_read) begin
       axi_rdata <= high_copy;
-    end else if (answered) begin
+    end else if (answered && !response_error) begin
       axi_rdata <= response_data;
     end else begin
       axi_rdata <= 32'd0;

@@ -75,6 +75,7 @@ module dcr_control_core
   logic [3:0]  register_word;
   logic        park_age_write;
   logic [31:0] register_value;
+  logic        register_mapped;
   logic        register_error;
   logic        response_load;
   logic        park_age_load;
@@ -106,32 +107,28 @@ module dcr_control_core
   assign park_age_write = request_write && register_block && (register_word == WORD_PARK_AGE);
 
   // Register read mux
+  // The error alone depends on core_ready and the access type; the control
+  // half returns 0 for an error, so the value mux sees only the address.
   always_comb begin
     register_value = 32'd0;
-    register_error = 1'b0;
-    if (!core_ready) begin
-      register_error = 1'b1;
-    end else if (request_write) begin
-      register_error = !park_age_write;
-    end else if (!register_block) begin
-      register_error = 1'b1;
-    end else begin
-      case (register_word)
-        WORD_ID: register_value = ID_VALUE;
-        WORD_STATUS: register_value = {16'd0, 2'd0, park_occupancy, 7'd0, core_ready};
-        WORD_PARK_AGE: register_value = {16'd0, park_age};
-        WORD_ORDERS: register_value = orders;
-        WORD_REPORTS: register_value = reports;
-        WORD_DELTAS: register_value = deltas;
-        WORD_MISMATCHES: register_value = mismatches;
-        WORD_PARKED: register_value = parks;
-        WORD_REPLAYS: register_value = replays;
-        WORD_EXPIRED: register_value = expiries;
-        WORD_OVERFLOWS: register_value = overflows;
-        default: register_error = 1'b1;
-      endcase
-    end
+    register_mapped = 1'b1;
+    case (register_word)
+      WORD_ID: register_value = ID_VALUE;
+      WORD_STATUS: register_value = {16'd0, 2'd0, park_occupancy, 7'd0, core_ready};
+      WORD_PARK_AGE: register_value = {16'd0, park_age};
+      WORD_ORDERS: register_value = orders;
+      WORD_REPORTS: register_value = reports;
+      WORD_DELTAS: register_value = deltas;
+      WORD_MISMATCHES: register_value = mismatches;
+      WORD_PARKED: register_value = parks;
+      WORD_REPLAYS: register_value = replays;
+      WORD_EXPIRED: register_value = expiries;
+      WORD_OVERFLOWS: register_value = overflows;
+      default: register_mapped = 1'b0;
+    endcase
   end
+
+  assign register_error = !core_ready || (request_write ? !park_age_write : !(register_block && register_mapped));
 
   // Handshake and slot state
   always_ff @(posedge clk) begin
