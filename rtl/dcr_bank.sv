@@ -24,7 +24,6 @@ module dcr_bank
   output logic        result_valid,
   output logic [1:0]  result_hit,
   output logic [1:0]  result_used,
-  output logic        result_way,
   output entry_t      result_entry,
   output logic        drain
 );
@@ -187,12 +186,10 @@ module dcr_bank
       result_valid <= 1'b0;
       result_hit <= 2'b00;
       result_used <= 2'b00;
-      result_way <= 1'b0;
     end else begin
       result_valid <= pending_valid;
       result_hit <= way_hit;
       result_used <= way_used;
-      result_way <= way_hit[1];
     end
   end
 

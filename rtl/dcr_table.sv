@@ -29,13 +29,11 @@ module dcr_table
   logic       bank_valid [BANKS];
   logic [1:0] bank_hit [BANKS];
   logic [1:0] bank_used [BANKS];
-  logic       bank_way [BANKS];
   entry_t     bank_entry [BANKS];
   logic       record_issued;
   logic       join_valid;
   logic [1:0] join_hit;
   logic [1:0] join_used;
-  logic       join_way;
   entry_t     join_entry;
 
   assign record_issued = issue_valid && issue_slot.source != SOURCE_CONTROL;
@@ -57,7 +55,6 @@ module dcr_table
       .result_valid  (bank_valid[b]),
       .result_hit    (bank_hit[b]),
       .result_used   (bank_used[b]),
-      .result_way    (bank_way[b]),
       .result_entry  (bank_entry[b]),
       .drain         (drain[b])
     );
@@ -68,13 +65,11 @@ module dcr_table
     join_valid = 1'b0;
     join_hit = 2'b00;
     join_used = 2'b00;
-    join_way = 1'b0;
     join_entry = '0;
     for (int b = 0; b < BANKS; b++) begin
       join_valid = join_valid | bank_valid[b];
       join_hit = join_hit | bank_hit[b];
       join_used = join_used | bank_used[b];
-      join_way = join_way | bank_way[b];
       join_entry = join_entry | bank_entry[b];
     end
   end
@@ -84,17 +79,18 @@ module dcr_table
       lookup_valid <= 1'b0;
       lookup_hit <= 2'b00;
       lookup_used <= 2'b00;
-      lookup_way <= 1'b0;
     end else begin
       lookup_valid <= join_valid;
       lookup_hit <= join_hit;
       lookup_used <= join_used;
-      lookup_way <= join_way;
     end
   end
 
   always_ff @(posedge clk) begin
     lookup_entry <= join_entry;
   end
+
+  // The entry given is the hit way's, else way 0's
+  assign lookup_way = lookup_hit[1];
 
 endmodule
