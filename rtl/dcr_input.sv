@@ -39,7 +39,7 @@ module dcr_input
     if (source == SOURCE_REPORT) begin
       in_slot.kind = report_record.kind;
       in_slot.rejected = report_record.rejected;
-      in_slot.sequence = report_record.sequence;
+      in_slot.sequence_number = report_record.sequence_number;
     end else begin
       in_slot.kind = order_record.kind;
       in_slot.account = order_record.account;

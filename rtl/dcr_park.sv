@@ -93,7 +93,7 @@ module dcr_park
   // cycle: the report parked one record earlier is stored by then.
   always_comb begin
     for (int i = 0; i < N; i++) begin
-      hit[i] = lookup_valid && entry_valid[i] && entry_report[i].key == lookup_key && entry_report[i].sequence == lookup_sequence;
+      hit[i] = lookup_valid && entry_valid[i] && entry_report[i].key == lookup_key && entry_report[i].sequence_number == lookup_sequence;
     end
   end
 
@@ -158,7 +158,7 @@ module dcr_park
     offer_slot.key = offer_report.key;
     offer_slot.price = offer_report.price;
     offer_slot.quantity = offer_report.quantity;
-    offer_slot.sequence = offer_report.sequence;
+    offer_slot.sequence_number = offer_report.sequence_number;
     offer_slot.place = key_place(offer_report.key);
   end
 
@@ -188,7 +188,7 @@ module dcr_park
     end
     candidate_live = candidate & entry_valid;
     for (int i = 0; i < N; i++) begin
-      candidate_zero[i] = candidate_live[i] && !entry_report[i].sequence[expiry_bit];
+      candidate_zero[i] = candidate_live[i] && !entry_report[i].sequence_number[expiry_bit];
     end
     winner = lowest(candidate_live);
   end

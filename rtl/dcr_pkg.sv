@@ -75,7 +75,7 @@ package dcr_pkg;
     logic [17:0] unused;
     logic [1:0]  rejected;
     logic [3:0]  kind;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [23:0] quantity;
     logic [31:0] price;
     logic [31:0] key;
@@ -132,7 +132,7 @@ package dcr_pkg;
     logic [23:0] quantity;
     logic [6:0]  account;
     logic        side;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     place_t      place;
   } slot_t;
 
@@ -140,7 +140,7 @@ package dcr_pkg;
   typedef struct packed {
     logic [1:0]  rejected;
     logic [3:0]  kind;
-    logic [15:0] sequence;
+    logic [15:0] sequence_number;
     logic [23:0] quantity;
     logic [31:0] price;
     logic [31:0] key;

@@ -283,15 +283,15 @@ module dcr_update
     free_way = way_used[0];
     set_full = way_used[0] && way_used[1];
     cancel_pending = entry.state == STATE_CANCEL_PENDING;
-    sequence_equal = slot_b2.sequence == entry.next_sequence;
-    sequence_below = slot_b2.sequence < entry.next_sequence;
+    sequence_equal = slot_b2.sequence_number == entry.next_sequence;
+    sequence_below = slot_b2.sequence_number < entry.next_sequence;
     sequence_above = !sequence_equal && !sequence_below;
     open_left = {1'b0, entry.open_quantity} - {1'b0, slot_b2.quantity};
     fill_over = open_left[24];
     fill_short = !open_left[24] && open_left[23:0] != 24'd0;
     fill_closes = !fill_short;
     park_full = 7'(park_occupancy) + 7'(park_insert_valid) >= 7'(PARK_ENTRIES);
-    sequence_next = slot_b2.sequence + 16'd1;
+    sequence_next = slot_b2.sequence_number + 16'd1;
   end
 
   // Outcome
@@ -438,7 +438,7 @@ module dcr_update
       word_next.filled[0] = slot_b2.control_filled;
     end else begin
       word_next.filled[31:0] = slot_b2.key;
-      word_next.filled[47:32] = is_order ? 16'd0 : slot_b2.sequence;
+      word_next.filled[47:32] = is_order ? 16'd0 : slot_b2.sequence_number;
     end
   end
 
@@ -471,7 +471,7 @@ module dcr_update
     nowrite_bank <= slot_b2.place.bank;
     park_insert.rejected <= slot_b2.rejected;
     park_insert.kind <= slot_b2.kind;
-    park_insert.sequence <= slot_b2.sequence;
+    park_insert.sequence_number <= slot_b2.sequence_number;
     park_insert.quantity <= slot_b2.quantity;
     park_insert.price <= slot_b2.price;
     park_insert.key <= slot_b2.key;
