@@ -10,7 +10,7 @@ gds = "build/flow/6_final.gds"
 # Seven-layer stack from the stack script
 [platform]
 lef = [
-  "build/stack/asap7_tech_7layer.lef",
+  "build/stack/asap7_tech_7m.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
   "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -18,15 +18,15 @@ lef = [
 
 [[corner]]
 name = "SS"
-rcx = "build/stack/rcx_patterns_7layer.rules"
+rcx = "build/stack/rcx_patterns.rules"
 
 [[corner]]
 name = "TT"
-rcx = "build/stack/rcx_patterns_7layer.rules"
+rcx = "build/stack/rcx_patterns.rules"
 
 [[corner]]
 name = "FF"
-rcx = "build/stack/rcx_patterns_7layer.rules"
+rcx = "build/stack/rcx_patterns.rules"
 
 [[macro]]
 name = "fakeram_256x128"
