@@ -1,0 +1,97 @@
+# dcr_engine build
+#
+# A stage runs again only when the content of its inputs changes: each
+# stage depends on a stamp holding the md5 of its inputs, and the stamp is
+# rewritten only when that sum differs.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+BUILD := build/flow
+STACK := build/stack
+THREADS := 8
+export FLOW_HOME
+export STACK_DIR := $(STACK)
+# Layout pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+TCLSH := tclsh
+
+# RTL, from design.json when it names the files
+DESIGN_FILES ?= $(shell if [ -f design.json ]; then \
+	python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
+	else echo rtl/dcr_pkg.sv $$(ls rtl/*.sv | grep -v '^rtl/dcr_pkg.sv$$'); fi)
+FLOW_SDC := constraints/func.sdc
+export FLOW_SDC
+
+# Stamp: md5 of the listed files and of the given text
+define stamp
+	@mkdir -p $(dir $@)
+	@{ echo '$(2)'; cat $(1); } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $@ changed"; fi
+endef
+
+.DELETE_ON_ERROR:
+
+.PHONY: stack synth floorplan pdn place flow-place clean-flow FORCE
+FORCE:
+
+stack: $(STACK)/asap7_tech_7m.lef
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+flow-place: place
+
+# Seven-layer stack
+STACK_INPUTS := flow/stack.tcl $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/setRC.tcl \
+	$(PLATFORM)/openRoad/make_tracks.tcl $(PLATFORM)/rcx_patterns.rules
+$(STACK)/inputs.md5: FORCE
+	$(call stamp,$(STACK_INPUTS),)
+$(STACK)/asap7_tech_7m.lef: $(STACK)/inputs.md5
+	$(TCLSH) flow/stack.tcl $(STACK)
+
+# Synthesis
+SYNTH_INPUTS := flow/synth.tcl flow/platform.tcl $(DESIGN_FILES)
+$(BUILD)/synth.md5: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(DESIGN_FILES))
+$(BUILD)/1_synth.v: $(BUILD)/synth.md5
+	DESIGN_FILES="$(DESIGN_FILES)" SYNTH_NETLIST=$@ FLOW_BUILD=$(BUILD) \
+		$(YOSYS) -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
+	@grep -A3 "Chip area for module" $(BUILD)/synth_stat.txt
+	@grep -E "^ +[0-9]+ +[0-9.E+]+ +cells$$" $(BUILD)/synth_stat.txt
+
+# Floorplan
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/1_synth.v \
+	$(STACK)/asap7_tech_7m.lef $(STACK)/make_tracks.tcl $(STACK)/setRC.tcl
+$(BUILD)/floorplan.md5: FORCE $(BUILD)/1_synth.v $(STACK)/asap7_tech_7m.lef
+	$(call stamp,$(FLOORPLAN_INPUTS),)
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.md5
+	SYNTH_NETLIST=$(BUILD)/1_synth.v FLOOR_ODB=$@ \
+		$(OPENROAD) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 || { tail -20 $(BUILD)/2_floorplan.log; exit 1; }
+	@grep "^floorplan: [0-9]*\|^floorplan: die" $(BUILD)/2_floorplan.log
+
+# Power grid
+PDN_INPUTS := flow/pdn.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/2_floorplan.odb
+$(BUILD)/pdn.md5: FORCE $(BUILD)/2_floorplan.odb
+	$(call stamp,$(PDN_INPUTS),)
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.md5
+	FLOOR_ODB=$(BUILD)/2_floorplan.odb PDN_ODB=$@ \
+		$(OPENROAD) flow/pdn.tcl > $(BUILD)/3_pdn.log 2>&1 || { tail -20 $(BUILD)/3_pdn.log; exit 1; }
+	@grep "^pdn:" $(BUILD)/3_pdn.log
+
+# Placement
+PLACE_INPUTS := flow/place.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/3_pdn.odb
+$(BUILD)/place.md5: FORCE $(BUILD)/3_pdn.odb
+	$(call stamp,$(PLACE_INPUTS),)
+$(BUILD)/4_place.odb: $(BUILD)/place.md5
+	PDN_ODB=$(BUILD)/3_pdn.odb PLACE_ODB=$@ REPORT_DIR=$(BUILD) \
+		$(OPENROAD) flow/place.tcl > $(BUILD)/4_place.log 2>&1 || { tail -20 $(BUILD)/4_place.log; exit 1; }
+	@grep "^place:" $(BUILD)/4_place.log
+
+clean-flow:
+	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.md5 $(BUILD)/*.log $(STACK)
