@@ -130,6 +130,7 @@ package dcr_model;
     logic [127:0] data;
     longint       accepted;
     longint       hit;
+    bit           chain;
   } item_t;
 
   typedef struct {
@@ -225,6 +226,7 @@ package dcr_model;
       item.data = data;
       item.accepted = now;
       item.hit = 0;
+      item.chain = 1'b0;
       order_queue.push_back(item);
       orders_taken++;
     endfunction
@@ -234,6 +236,7 @@ package dcr_model;
       item.data = data;
       item.accepted = now;
       item.hit = 0;
+      item.chain = 1'b0;
       report_queue.push_back(item);
       reports_taken++;
     endfunction
@@ -431,7 +434,7 @@ package dcr_model;
     endfunction
 
     // Apply an outcome: table, exposure, counters and the parking lookup
-    function void commit(outcome_t out);
+    function void commit(outcome_t out, bit chain = 1'b0);
       logic [3:0] code;
       int         index;
       logic [6:0] account;
@@ -470,14 +473,15 @@ package dcr_model;
       end
 
       if (out.lookup)
-        lookup(out.key, out.entry.next_sequence);
+        lookup(out.key, out.entry.next_sequence, chain);
     endfunction
 
     // A parked report that waits for this key and sequence_number moves to the replay list
-    function void lookup(logic [31:0] key, logic [15:0] sequence_number);
+    function void lookup(logic [31:0] key, logic [15:0] sequence_number, bit chain);
       for (int i = 0; i < parked.size(); i++)
         if (parked[i].data[31:0] == key && parked[i].data[103:88] == sequence_number) begin
           parked[i].hit = present;
+          parked[i].chain = chain;
           pending.push_back(parked[i]);
           parked.delete(i);
           return;
@@ -514,9 +518,11 @@ package dcr_model;
       logic [31:0] key;
       longint     oldest;
       bit         lowest;
+      bit         chain;
 
       present = now;
 
+      chain = 1'b0;
       // order stream head
       if (order_queue.size() > 0) begin
         candidate.source = FROM_ORDER;
@@ -645,7 +651,8 @@ package dcr_model;
           void'(report_queue.pop_front());
         end
         FROM_REPLAY: begin
-          if (pending[candidate.index].hit - pending[candidate.index].accepted >= longint'(park_age))
+          chain = pending[candidate.index].chain;
+          if (chain && pending[candidate.index].hit - pending[candidate.index].accepted >= longint'(park_age))
             expiry_slack++;
           pending.delete(candidate.index);
           replays++;
@@ -662,10 +669,11 @@ package dcr_model;
           parked.delete(candidate.index);
           replays++;
           expired++;
+          chain = 1'b1;
           other_change[candidate.outcome.key] = now;
         end
       endcase
-      commit(candidate.outcome);
+      commit(candidate.outcome, chain);
       return 1'b1;
     endfunction
 

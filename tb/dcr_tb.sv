@@ -548,6 +548,10 @@ module dcr_tb;
         if (data < model.expired || data > model.expired + model.expiry_slack)
           fail($sformatf("EXPIRED reads %0d, expected %0d to %0d", data, model.expired,
                          model.expired + model.expiry_slack));
+        // later checks start from the value read
+        $display("note: EXPIRED %0d with %0d replays hit after PARK_AGE", data, model.expiry_slack);
+        model.expired = data;
+        model.expiry_slack = 0;
       end else if (data != model.counter(address))
         fail($sformatf("counter 0x%03h reads %0d, expected %0d", address, data, model.counter(address)));
     end
@@ -556,6 +560,11 @@ module dcr_tb;
       if (parked_read - replays_read != model.parked_reports - model.replays || parked_read < model.parked_reports)
         fail($sformatf("PARKED %0d and REPLAYS %0d, expected %0d and %0d or both higher by the same number",
                        parked_read, replays_read, model.parked_reports, model.replays));
+      $display("note: PARKED %0d and REPLAYS %0d read, the model gives %0d and %0d", parked_read, replays_read,
+               model.parked_reports, model.replays);
+      model.parked_reports = parked_read;
+      model.replays = replays_read;
+      model.order_free = 1'b0;
     end else if (parked_read != model.parked_reports || replays_read != model.replays)
       fail($sformatf("PARKED %0d and REPLAYS %0d, expected %0d and %0d", parked_read, replays_read,
                      model.parked_reports, model.replays));
@@ -676,10 +685,6 @@ module dcr_tb;
              model.mismatches, model.parked_reports, model.replays, model.expired, model.overflows);
     if (model.ambiguous > 0)
       $display("note: %0d delta words matched more than one record", model.ambiguous);
-    if (model.order_free)
-      $display("note: a report met its order on the other stream, PARKED and REPLAYS checked as a difference");
-    if (model.expiry_slack > 0)
-      $display("note: %0d replays were hit after PARK_AGE, EXPIRED checked as a range", model.expiry_slack);
     $display("FIGURE cycles %0d", edge_count);
     $display("BENCH PASS");
     $finish;
@@ -1540,6 +1545,7 @@ module dcr_tb;
     end
     generating = 1'b0;
     wait_parked_empty(5000);
+    check_counters();
 
     // a replay that finds no output credit outlives the age limit
     for (int i = 0; i < 40; i++) begin
@@ -1547,7 +1553,7 @@ module dcr_tb;
       fillers.push_back(key);
       push_order(order_record(ORDER_NEW, key, fresh_price(), 24'd1000000, 7'(i % 16), 1'(i % 2)));
     end
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 36; i++) begin
       key = fresh_key();
       keys.push_back(key);
       push_order(order_record(ORDER_NEW, key, fresh_price(), 24'd1000000, 7'(i % 16), 1'(i % 2)));
@@ -1557,7 +1563,7 @@ module dcr_tb;
     expired_before = model.expired;
     for (int episode = 0; episode < 12; episode++) begin
       int count;
-      count = 9 + episode;
+      count = 7 + episode;
       @(posedge clk);
       ready_hold_low = 1'b1;
       for (int i = 0; i < count; i++) begin
@@ -1565,8 +1571,10 @@ module dcr_tb;
         push_report(report_record(REPORT_PARTIAL, key, model.orders[key].next_sequence + 16'(offered_count(key)),
                                   fresh_price(), 24'd1, 2'd0));
       end
-      push_report(report_record(REPORT_PARTIAL, keys[episode], 16'd2, fresh_price(), 24'd5, 2'd0));
-      push_report(report_record(REPORT_PARTIAL, keys[episode], 16'd1, fresh_price(), 24'd5, 2'd0));
+      for (int i = 0; i < 3; i++)
+        push_report(report_record(REPORT_PARTIAL, keys[3 * episode + i], 16'd2, fresh_price(), 24'd5, 2'd0));
+      for (int i = 0; i < 3; i++)
+        push_report(report_record(REPORT_PARTIAL, keys[3 * episode + i], 16'd1, fresh_price(), 24'd5, 2'd0));
       for (int i = 0; i < 6; i++) begin
         key = fillers[(episode * 3 + count + i) % fillers.size()];
         push_report(report_record(REPORT_PARTIAL, key, model.orders[key].next_sequence + 16'(offered_count(key)),
@@ -1575,8 +1583,9 @@ module dcr_tb;
       wait_cycles(200);
       ready_hold_low = 1'b0;
       wait_quiet();
-      if (model.orders[keys[episode]].next_sequence != 16'd3)
-        fail($sformatf("episode %0d: the waiting replay was lost", episode));
+      for (int i = 0; i < 3; i++)
+        if (model.orders[keys[3 * episode + i]].next_sequence != 16'd3)
+          fail($sformatf("episode %0d: a waiting replay was lost", episode));
     end
     check_counters();
   endtask

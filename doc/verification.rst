@@ -1,0 +1,201 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench,
+``dcr_tb`` (``tb/dcr_tb.sv``), against a transaction-level reference model,
+``dcr_model`` (``tb/dcr_model.sv``). Both are written from the interface
+specification, not from the RTL. The bench never looks inside the design, has
+no DPI and writes no files, so the same runs serve on the RTL, the
+synthesized netlist and the final netlist.
+
+Reference model
+---------------
+
+The model holds the open-order table as the specification defines it: the
+key hash onto eight banks of 256 sets of two ways, each open order with its
+account, side, price, open quantity, next expected sequence and state. It
+also holds the parking buffer of 16 reports, the replays that a lookup has
+found, the four 64-bit exposure totals of every account, the counters and
+``PARK_AGE``. Applying one record gives its delta word and changes the state
+exactly as the tables of the specification say, including the lower-code rule
+where two codes apply.
+
+The model applies records in the order in which the engine issued them, and
+that order is only seen on the delta port. Between the two streams, and
+between a stream and a replay, the specification leaves the order free, and
+a delta word carries no key when it is applied. So each word is matched
+against every record that could have produced it:
+
+* the next order event of the order stream;
+* the next report of the report stream, after the reports ahead of it that
+  the model would park, since a parked report gives no word;
+* each replay that a lookup has found;
+* for each key in the parking buffer, an expiry of its lowest sequence, once
+  ``PARK_AGE`` cycles have passed since its oldest report was taken.
+
+The record whose predicted word equals the observed word is applied, and the
+run fails when none does. The random traffic is built so that at most one
+candidate can match. A record of an order is only offered once every earlier
+record of that order has been answered, every fill has its own price, and no
+more than ten parking entries are spoken for at a time, so the buffer never
+fills by accident.
+
+Two counters stay open to the free order. When a report of an order is taken
+while a record of the same order from the other stream or a replay is still
+in flight, it may park and replay in the engine where the model applied it
+at once. The counter check then requires ``PARKED`` minus ``REPLAYS`` to be
+exact and neither to be below the model. When a report is found by a lookup
+after it had already waited ``PARK_AGE`` cycles, following an expiry of the
+same order, it may have expired on its own, and ``EXPIRED`` is checked as a
+range. In both cases the check prints a note, and the model takes the values
+read, so that the next check is exact again.
+
+Testbench
+---------
+
+``clk`` runs at ``+period_ns`` (1.111 ns) and ``clk_ctl`` at twice that
+period, rising on every other rising edge of ``clk``. Every input is driven
+at a falling edge of ``clk``, and every output is sampled a tenth of a period
+before a rising edge, so no input changes at an edge that samples it. The
+stream drivers never let valid depend on ready and hold a record until it is
+taken. The delta sink drives ``delta_ready`` high, at random, or low for long
+stretches. The AXI4-Lite master offers one access at a time, or a read and a
+write together, and can slow ``axi_rready`` and ``axi_bready``.
+
+These checks hold in every cycle of every run:
+
+* no ready output is high in a cycle in which its own reset input is low,
+  and ``delta_valid`` is low in every core reset cycle;
+* ``order_ready``, ``report_ready`` and ``delta_valid`` stay low for 256
+  cycles after ``rst_n`` rises;
+* a delta word, a read response and a write response stay unchanged until
+  taken;
+* no AXI response arrives without an access in progress, and none is valid
+  after a ``clk_ctl`` edge with ``rst_ctl_n`` low;
+* a read that completes with SLVERR returns 0.
+
+At the end of each run the bench waits until the streams are empty and no
+word or replay is owed, then reads back every exposure total of every
+account that was touched (low word, then high word) and compares it with the
+model, and reads every counter, ``STATUS`` with its parked count, and
+``PARK_AGE``. Totals that were read while records flowed must equal a value
+that the total held at or after the time of the read. A watchdog stops a run
+after 400,000 cycles, and every AXI access and every drain has its own
+limit. A run ends with ``BENCH PASS``, or prints ``BENCH FAIL`` with the
+reason and the cycle and stops with ``$fatal``. ``+trace`` prints every
+record taken and every word with the record that the model matched.
+
+Runs
+----
+
+``signoff run signoff/dcr_engine.toml --only bench`` builds the bench with
+Verilator and runs the eleven entries of ``design.json``. The rows of the
+design review are those of the review table in the design review document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Run
+     - What it checks
+     - Review rows
+   * - ``+test=workload``
+     - 768 new orders, then both streams offered every cycle with
+       ``delta_ready`` high: replaces on the even banks and in-sequence
+       partial fills on the odd banks, so each group of eight records covers
+       the eight banks once. Records taken over a 10,000-cycle window must be
+       one a cycle. Eight probes on an idle engine, one record each, measure
+       the cycles from the accepting edge to the first edge with
+       ``delta_valid`` high, which must be 11 at most. It also gives the
+       activity for power between ``steady_start_ns`` and
+       ``steady_end_ns``.
+     - 1
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - About 10,000 records of random traffic on 16 accounts: new orders,
+       cancels, replaces, fills (exact, short and over), partial fills,
+       cancel acknowledgments, rejects of each request and of none,
+       duplicates, duplicate keys, unknown orders, bad kinds, batches of
+       reports out of sequence, reports whose predecessor is lost, reports of
+       unknown orders, with random offer rates and ``delta_ready``, and
+       ``PARK_AGE`` 400. Exposure totals are read while records flow.
+     - 2, 9, 11
+   * - ``+test=core_reset``
+     - Twice ``rst_n`` falls in mid-traffic, for one cycle and for five, in a
+       cycle where both streams and the AXI read and write channels are
+       valid. No word may appear that the model cannot give after the reset.
+       In the sweep a register read and a write complete with SLVERR and a
+       high-word exposure read with OKAY and the copy kept from before. The
+       record held on offer is taken within 261 cycles of the rise. Then
+       ``PARK_AGE`` reads 1,024, the counters and every total are back at the
+       model's values from the reset on, and a key that was open before can
+       be entered again.
+     - 5
+   * - ``+test=control_reset``
+     - Sixteen times an exposure low-word read is taken and ``rst_ctl_n``
+       falls 0 to 15 ``clk_ctl`` cycles later, for one to three cycles, while
+       records flow. A read of ``ID`` or of another account's total is held
+       on offer through the reset and is taken in the first ``clk_ctl`` cycle
+       after it. Its data must be its own. A high-word read after a control
+       reset and before any low-word read gives 0, and ``PARK_AGE`` keeps its
+       value.
+     - 3, 5
+   * - ``+test=axi``
+     - Reset values of every register, ``PARK_AGE`` with each byte strobe,
+       writes to every read-only register and to unmapped addresses (SLVERR,
+       nothing changed), reads of unmapped addresses (SLVERR, data 0), a read
+       and a write offered at the same edge (the read is taken first and
+       returns the old value), 60 totals read while records flow with a slow
+       response ready, and high-word reads after a low-word read of another
+       total.
+     - 12
+   * - ``+test=full_set``
+     - In every bank, two new orders to one set in consecutive cycles, a
+       third refused with code 6, a duplicate key in a full set refused with
+       code 6, the order removed by a fill, a closing partial fill, a cancel
+       acknowledgment or a reject of the new order, a new order in the freed
+       way, a duplicate key in a half-full set refused with code 10, and a
+       removed key entered again. Then 24 full sets of one bank, refusals and
+       removal of every order.
+     -
+   * - ``+test=overflow_expiry``
+     - With ``PARK_AGE`` 64: 16 reports of unknown orders fill the buffer
+       (``STATUS`` shows 16), report 5 of an order that expects 4 and a report
+       of an unknown order leave with code 7 while an order event still
+       flows, and the 16 expire with code 8. Report 4 applies, 6 and 7 park,
+       6 expires with code 1 and 7 replays at once. A report parked twice
+       with the one before it lost expires once with code 1 and once with
+       code 4. A report of a closed order expires with code 8, and a burst
+       of 40 reports of unknown orders overflows the buffer while it drains.
+     - 2, 9
+   * - ``+test=backpressure``
+     - Random traffic with ``delta_ready`` low for 100 to 500 cycles at a
+       time. Then twelve episodes with ``PARK_AGE`` 24 and ``delta_ready``
+       low for 200 cycles, in which 7 to 18 in-sequence reports are followed
+       by report 2 of three orders and then report 1 of each. In some
+       episodes the reports 1 take the last output credits, and the replays
+       of reports 2 wait far longer than the age limit, one in the replay
+       path and two still in the buffer. Every report must leave once, and
+       ``EXPIRED`` must match the model exactly.
+     - 4
+   * - ``+test=hazards``
+     - A burst of 40 partial fills on one order with replaces of it on the
+       other stream, 40 new orders in one bank with fills to them while more
+       new orders go to the same bank, the swapped pair (report 5 then report
+       4 back to back, after 0 to 2 other reports), a report offered 3 cycles
+       ahead of its new order to 2 cycles after it, a report that parks 0 to
+       13 records after its predecessor, so that it parks as the
+       predecessor's replay applies, and a closing fill with a new order to
+       the same set in the same or the next cycle. ``PARK_AGE`` is 200 and
+       the counters are read after each group, so a report that was missed
+       by a lookup shows as an expiry.
+     - 1, 2
+   * - ``+test=exposure``
+     - Words and totals worked out by hand: a buy of 100 at 10 replaced to
+       50 and overfilled by 80 (500 released, 800 filled, code 2, closed), a
+       rejected cancel (nothing released, open again, a second reject of the
+       cancel gives code 9), a cancel pending refusing a replace (code 9), a
+       rejected replace carrying the surviving price and quantity, a short
+       fill (code 3), unknown orders, bad kinds and a duplicate, fills and
+       cancels on one account back to back, and 20 orders near the largest
+       notional whose total carries into the high word.
+     - 10, 11
