@@ -28,36 +28,34 @@ module dcr_park
   output logic [5:0]  occupancy
 );
 
-  localparam int N = PARK_ENTRIES;
-
   // Expiry search states
   localparam logic [1:0] EXPIRY_IDLE = 2'd0;
   localparam logic [1:0] EXPIRY_MATCH = 2'd1;
   localparam logic [1:0] EXPIRY_NARROW = 2'd2;
   localparam logic [1:0] EXPIRY_PICK = 2'd3;
 
-  logic [N-1:0] entry_valid;
-  logic [N-1:0] entry_marked;
-  logic [N-1:0] entry_expired;
-  logic [N-1:0] entry_aged;
-  logic [N-1:0] entry_clk;
-  parked_t      entry_report [N];
-  logic [15:0]  entry_stamp [N];
+  logic [PARK_ENTRIES-1:0] entry_valid;
+  logic [PARK_ENTRIES-1:0] entry_marked;
+  logic [PARK_ENTRIES-1:0] entry_expired;
+  logic [PARK_ENTRIES-1:0] entry_aged;
+  logic [PARK_ENTRIES-1:0] entry_clk;
+  parked_t entry_report [PARK_ENTRIES];
+  logic [15:0] entry_stamp [PARK_ENTRIES];
 
-  logic [15:0]  now;
-  logic [N-1:0] store;
-  logic [N-1:0] hit;
-  logic [N-1:0] due;
-  logic [N-1:0] pending;
-  logic [N-1:0] offer;
-  logic [N-1:0] freed;
-  logic [N-1:0] expire;
+  logic [15:0] now;
+  logic [PARK_ENTRIES-1:0] store;
+  logic [PARK_ENTRIES-1:0] hit;
+  logic [PARK_ENTRIES-1:0] due;
+  logic [PARK_ENTRIES-1:0] pending;
+  logic [PARK_ENTRIES-1:0] offer;
+  logic [PARK_ENTRIES-1:0] freed;
+  logic [PARK_ENTRIES-1:0] expire;
 
   // Lowest set bit, one-hot
-  function automatic logic [N-1:0] lowest(input logic [N-1:0] bits);
-    logic [N-1:0] below;
+  function automatic logic [PARK_ENTRIES-1:0] lowest(input logic [PARK_ENTRIES-1:0] bits);
+    logic [PARK_ENTRIES-1:0] below;
     below = '0;
-    for (int i = 1; i < N; i++) begin
+    for (int i = 1; i < PARK_ENTRIES; i++) begin
       below[i] = below[i-1] | bits[i-1];
     end
     lowest = bits & ~below;
@@ -67,7 +65,7 @@ module dcr_park
   assign store = insert_valid ? lowest(~entry_valid) : '0;
 
   // Entry data on gated clocks
-  for (genvar i = 0; i < N; i++) begin : g_entry
+  for (genvar i = 0; i < PARK_ENTRIES; i++) begin : g_entry
     dcr_clock_gate u_gate (
       .clk         (clk),
       .enable      (store[i]),
@@ -92,7 +90,7 @@ module dcr_park
   // either parks or applies, so a lookup never needs the insert of its own
   // cycle: the report parked one record earlier is stored by then.
   always_comb begin
-    for (int i = 0; i < N; i++) begin
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
       hit[i] = lookup_valid && entry_valid[i] && entry_report[i].key == lookup_key && entry_report[i].sequence_number == lookup_sequence;
     end
   end
@@ -110,7 +108,7 @@ module dcr_park
     if (!rst_n) begin
       entry_aged <= '0;
     end else begin
-      for (int i = 0; i < N; i++) begin
+      for (int i = 0; i < PARK_ENTRIES; i++) begin
         entry_aged[i] <= !store[i] && (now - entry_stamp[i]) >= park_age;
       end
     end
@@ -120,11 +118,11 @@ module dcr_park
   assign due = entry_valid & ~pending & entry_aged;
 
   // Replay offer, held until the arbiter takes it
-  logic [N-1:0] offer_next;
-  logic         offer_load;
-  parked_t      offer_report;
-  logic         offer_expired;
-  slot_t        offer_slot;
+  logic [PARK_ENTRIES-1:0] offer_next;
+  logic offer_load;
+  parked_t offer_report;
+  logic offer_expired;
+  slot_t offer_slot;
 
   assign offer_load = !replay_valid || replay_pop;
   assign offer_next = lowest(entry_valid & pending & ~offer);
@@ -133,7 +131,7 @@ module dcr_park
   always_comb begin
     offer_report = '0;
     offer_expired = 1'b0;
-    for (int i = 0; i < N; i++) begin
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
       offer_report = offer_report | (offer_next[i] ? entry_report[i] : '0);
       offer_expired = offer_expired | (offer_next[i] && entry_expired[i]);
     end
@@ -171,23 +169,23 @@ module dcr_park
   // Expiry search. The source entry's key selects the candidates, and the
   // sequence bits are narrowed from the top, one bit a cycle, so the lowest
   // sequence remains. Candidates that leave meanwhile drop out.
-  logic [1:0]   expiry_state;
-  logic [N-1:0] expiry_source;
-  logic [N-1:0] candidate;
-  logic [N-1:0] candidate_live;
-  logic [N-1:0] candidate_zero;
-  logic [N-1:0] winner;
-  logic [3:0]   expiry_bit;
-  logic [31:0]  expiry_key;
-  logic         expiry_restart;
+  logic [1:0] expiry_state;
+  logic [PARK_ENTRIES-1:0] expiry_source;
+  logic [PARK_ENTRIES-1:0] candidate;
+  logic [PARK_ENTRIES-1:0] candidate_live;
+  logic [PARK_ENTRIES-1:0] candidate_zero;
+  logic [PARK_ENTRIES-1:0] winner;
+  logic [3:0] expiry_bit;
+  logic [31:0] expiry_key;
+  logic expiry_restart;
 
   always_comb begin
     expiry_key = '0;
-    for (int i = 0; i < N; i++) begin
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
       expiry_key = expiry_key | (expiry_source[i] ? entry_report[i].key : 32'd0);
     end
     candidate_live = candidate & entry_valid;
-    for (int i = 0; i < N; i++) begin
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
       candidate_zero[i] = candidate_live[i] && !entry_report[i].sequence_number[expiry_bit];
     end
     winner = lowest(candidate_live);
@@ -231,7 +229,7 @@ module dcr_park
         expiry_source <= lowest(due);
       end
       EXPIRY_MATCH: begin
-        for (int i = 0; i < N; i++) begin
+        for (int i = 0; i < PARK_ENTRIES; i++) begin
           candidate[i] <= entry_valid[i] && entry_report[i].key == expiry_key;
         end
         expiry_bit <= 4'd15;
