@@ -40,6 +40,8 @@ module dcr_park
   logic [PARK_ENTRIES-1:0] entry_aged;
   logic [PARK_ENTRIES-1:0] entry_clk;
   parked_t entry_report [PARK_ENTRIES];
+  logic [31:0] entry_key [PARK_ENTRIES];
+  logic [15:0] entry_sequence [PARK_ENTRIES];
   logic [15:0] entry_stamp [PARK_ENTRIES];
 
   logic [15:0] now;
@@ -82,6 +84,8 @@ module dcr_park
     end
 
     assign entry_report[i] = report;
+    assign entry_key[i] = report.key;
+    assign entry_sequence[i] = report.sequence_number;
     assign entry_stamp[i] = stamp;
   end
 
@@ -91,7 +95,7 @@ module dcr_park
   // cycle: the report parked one record earlier is stored by then.
   always_comb begin
     for (int i = 0; i < PARK_ENTRIES; i++) begin
-      hit[i] = lookup_valid && entry_valid[i] && entry_report[i].key == lookup_key && entry_report[i].sequence_number == lookup_sequence;
+      hit[i] = lookup_valid && entry_valid[i] && entry_key[i] == lookup_key && entry_sequence[i] == lookup_sequence;
     end
   end
 
@@ -182,11 +186,11 @@ module dcr_park
   always_comb begin
     expiry_key = '0;
     for (int i = 0; i < PARK_ENTRIES; i++) begin
-      expiry_key = expiry_key | (expiry_source[i] ? entry_report[i].key : 32'd0);
+      expiry_key = expiry_key | (expiry_source[i] ? entry_key[i] : 32'd0);
     end
     candidate_live = candidate & entry_valid;
     for (int i = 0; i < PARK_ENTRIES; i++) begin
-      candidate_zero[i] = candidate_live[i] && !entry_report[i].sequence_number[expiry_bit];
+      candidate_zero[i] = candidate_live[i] && !entry_sequence[i][expiry_bit];
     end
     winner = lowest(candidate_live);
   end
@@ -230,7 +234,7 @@ module dcr_park
       end
       EXPIRY_MATCH: begin
         for (int i = 0; i < PARK_ENTRIES; i++) begin
-          candidate[i] <= entry_valid[i] && entry_report[i].key == expiry_key;
+          candidate[i] <= entry_valid[i] && entry_key[i] == expiry_key;
         end
         expiry_bit <= 4'd15;
       end

@@ -146,19 +146,22 @@ module dcr_update
     end
   end
 
+  logic   taken;
+  entry_t chosen;
+
   always_comb begin
     for (int w = 0; w < 2; w++) begin
-      logic taken;
       taken = 1'b0;
-      match_entry[w] = '0;
+      chosen = '0;
       for (int k = 0; k < CANDIDATES; k++) begin
         candidate_select[w][k] = !taken && candidate_place[k] && candidate_way[k] == 1'(w);
         taken = taken || candidate_select[w][k];
-        match_entry[w] = match_entry[w] | (candidate_select[w][k] ? candidate_entry[k] : '0);
+        chosen = chosen | (candidate_select[w][k] ? candidate_entry[k] : '0);
       end
       match_valid[w] = taken;
-      match_used[w] = match_entry[w].state != STATE_FREE;
-      match_hit[w] = match_used[w] && match_entry[w].tag == slot_b1.key[31:11];
+      match_entry[w] = chosen;
+      match_used[w] = chosen.state != STATE_FREE;
+      match_hit[w] = match_used[w] && chosen.tag == slot_b1.key[31:11];
     end
   end
 
