@@ -123,8 +123,10 @@ design review are those of the review table in the design review document.
      - Twice ``rst_n`` falls in mid-traffic, for one cycle and for five, in a
        cycle where both streams and the AXI read and write channels are
        valid. No word may appear that the model cannot give after the reset.
-       In the sweep a register read and a write complete with SLVERR and a
-       high-word exposure read with OKAY and the copy kept from before. The
+       The read and the write offered with the reset, and a register read, a
+       write and a low-word exposure read in the sweep, complete with SLVERR,
+       and a high-word exposure read with OKAY and the copy kept from
+       before. The
        record held on offer is taken within 261 cycles of the rise. Then
        ``PARK_AGE`` reads 1,024, the counters and every total are back at the
        model's values from the reset on, and a key that was open before can
@@ -145,8 +147,8 @@ design review are those of the review table in the design review document.
        nothing changed), reads of unmapped addresses (SLVERR, data 0), a read
        and a write offered at the same edge (the read is taken first and
        returns the old value), 60 totals read while records flow with a slow
-       response ready, and high-word reads after a low-word read of another
-       total.
+       ``axi_rready``, writes with a slow ``axi_bready``, and high-word reads
+       after a low-word read of another total.
      - 12
    * - ``+test=full_set``
      - In every bank, two new orders to one set in consecutive cycles, a
@@ -164,8 +166,10 @@ design review are those of the review table in the design review document.
        flows, and the 16 expire with code 8. Report 4 applies, 6 and 7 park,
        6 expires with code 1 and 7 replays at once. A report parked twice
        with the one before it lost expires once with code 1 and once with
-       code 4. A report of a closed order expires with code 8, and a burst
-       of 40 reports of unknown orders overflows the buffer while it drains.
+       code 4. A report of a closed order expires with code 8. Reports of one
+       order parked from high to low sequence (6 and 4, 34 and 18, and 9, 5,
+       17 and 3) expire lowest first, each with code 1. A burst of 40
+       reports of unknown orders overflows the buffer while it drains.
      - 2, 9
    * - ``+test=backpressure``
      - Random traffic with ``delta_ready`` low for 100 to 500 cycles at a

@@ -96,12 +96,6 @@ package dcr_model;
     return key[10:0] ^ key[21:11] ^ {1'b0, key[31:22]};
   endfunction
 
-  function automatic logic [2:0] key_bank(logic [31:0] key);
-    logic [10:0] place;
-    place = key_place(key);
-    return place[2:0];
-  endfunction
-
   // Key with a given bank, set and tag
   function automatic logic [31:0] key_at(logic [2:0] bank, logic [7:0] set, logic [20:0] tag);
     logic [10:0] place;
@@ -171,7 +165,6 @@ package dcr_model;
     int           expiry_slack;
     longint       present;
     int           ambiguous;
-    logic [31:0]  last_key;
     string        last_source;
 
     // Counters as the registers keep them
@@ -209,7 +202,6 @@ package dcr_model;
       expiry_slack = 0;
       present = 0;
       ambiguous = 0;
-      last_key = '0;
       orders_taken = '0;
       reports_taken = '0;
       deltas = '0;
@@ -634,7 +626,6 @@ package dcr_model;
       end
 
       candidate = candidates[chosen];
-      last_key = candidate.outcome.key;
       last_source = $sformatf("%s age %0d", candidate.source.name(), now - candidate_item(candidate).accepted);
       case (candidate.source)
         FROM_ORDER: begin
@@ -720,10 +711,6 @@ package dcr_model;
         return 1'b0;
       end
       return 1'b1;
-    endfunction
-
-    function bit idle();
-      return order_queue.size() == 0 && report_queue.size() == 0 && pending.size() == 0;
     endfunction
 
     // Records still owed a word for this key (parked ones included)

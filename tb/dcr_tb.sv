@@ -1080,13 +1080,14 @@ module dcr_tb;
         watch_first_accept = 1'b1;
       end
       begin
-        // the accesses complete with SLVERR, or with OKAY if they reached the core first
+        // both are taken while the core is in reset or sweeping
         axi_read_and_write(ADDRESS_ID, ADDRESS_PARK_AGE, 32'd55, data, read_response, write_response,
                            read_edge, write_edge);
-        if (read_response == RESPONSE_OKAY && data != ID_VALUE)
-          fail($sformatf("ID read across a core reset gave 0x%08h", data));
-        if (read_response != RESPONSE_OKAY && data != 0)
-          fail("SLVERR read with data other than 0");
+        if (read_response != RESPONSE_SLVERR || data != 0)
+          fail($sformatf("ID read in a core reset answered %0d with 0x%08h, expected SLVERR and 0", read_response,
+                         data));
+        if (write_response != RESPONSE_SLVERR)
+          fail("write in a core reset did not complete with SLVERR");
       end
     join
     if (now() - rise > 64)
@@ -1349,6 +1350,13 @@ module dcr_tb;
                        value[63:32]));
     end
 
+    // write responses held against a slow bready
+    axi_ready_rate = 30;
+    for (int i = 0; i < 12; i++)
+      set_park_age(16'(2300 + i));
+    axi_ready_rate = 100;
+    check_register(ADDRESS_PARK_AGE, 32'd2311, 32'h0000_FFFF);
+
     // every counter, read while idle
     check_counters();
   endtask
@@ -1514,6 +1522,35 @@ module dcr_tb;
     wait_parked_empty(2000);
     if (last_word[127:124] != CODE_STALE || last_word[119:113] != 0)
       fail("a report of a closed order did not expire as stale with account 0");
+
+    // the lowest parked sequence expires first, whatever the order of parking
+    for (int round = 0; round < 3; round++) begin
+      logic [15:0] parked_sequences[$];
+      logic [15:0] expected_sequences[$];
+      logic [15:0] first;
+      case (round)
+        0: parked_sequences = '{16'd6, 16'd4};
+        1: parked_sequences = '{16'd34, 16'd18};
+        default: parked_sequences = '{16'd9, 16'd5, 16'd17, 16'd3};
+      endcase
+      key = fresh_key();
+      send_quiet(order_record(ORDER_NEW, key, 32'd4000 + 32'(round), 24'd100000, account, 1'b0), 1'b1);
+      first = 16'd1;
+      if (round == 0) begin
+        send_quiet(report_record(REPORT_PARTIAL, key, 16'd1, fresh_price(), 24'd10, 2'd0), 1'b0);
+        first = 16'd2;
+      end
+      @(posedge clk);
+      foreach (parked_sequences[i])
+        push_report(report_record(REPORT_PARTIAL, key, parked_sequences[i], fresh_price(), 24'd10, 2'd0));
+      expected_sequences = parked_sequences;
+      expected_sequences.sort();
+      expired_before = model.expired;
+      wait_parked_empty(2000);
+      if (model.expired - expired_before != expected_sequences.size() ||
+          model.orders[key].next_sequence != expected_sequences[$] + 16'd1)
+        fail("parked reports did not expire lowest sequence first");
+    end
 
     // overflow while expiries leave, in a burst of unknown reports
     @(posedge clk);
