@@ -40,7 +40,7 @@ record of that order has been answered, every fill has its own price, and no
 more than ten parking entries are spoken for at a time, so the buffer never
 fills by accident.
 
-Two counters stay open to the free order. When a report of an order is taken
+Three counters depend on timing that the specification leaves open. When a report of an order is taken
 while a record of the same order from the other stream or a replay is still
 in flight, it may park and replay in the engine where the model applied it
 at once. The counter check then requires ``PARKED`` minus ``REPLAYS`` to be
@@ -203,3 +203,25 @@ design review are those of the review table in the design review document.
        cancels on one account back to back, and 20 orders near the largest
        notional whose total carries into the high word.
      - 10, 11
+
+Limits
+------
+
+Some behaviour is left unchecked, because the specification gives no figure
+or leaves the outcome open.
+
+* An expiry is checked not to come before ``PARK_AGE`` cycles, and every
+  parked report must have left by the end of the run, but there is no upper
+  bound on when it leaves. Expiries of several reports that age together
+  leave one after another.
+* A total read while records flow must have been held at or after the read,
+  but no later bound is applied.
+* Register bits outside the named fields of ``STATUS`` and ``PARK_AGE`` are
+  not compared.
+* The traffic avoids cases whose outcome the specification does not settle:
+  a report parked behind a report that closes its order, a report of an
+  unknown kind that would park, an expired replay that would be refused with
+  code 9 or 11, and two parked reports with one key and sequence found by
+  one lookup.
+* ``PARK_ENTRIES`` is only run at 16, since a run may not override
+  parameters, and ``scan_en`` stays low.
