@@ -117,7 +117,9 @@ design review are those of the review table in the design review document.
        duplicates, duplicate keys, unknown orders, bad kinds, batches of
        reports out of sequence, reports whose predecessor is lost, reports of
        unknown orders, with random offer rates and ``delta_ready``, and
-       ``PARK_AGE`` 400. Exposure totals are read while records flow.
+       ``PARK_AGE`` 400. Exposure totals are read while records flow. Seed 2
+       crowds the orders into two banks of 16 sets, so that records meet in
+       one set and one bank most of the time.
      - 2, 9, 11
    * - ``+test=core_reset``
      - Twice ``rst_n`` falls in mid-traffic, for one cycle and for five, in a

@@ -713,8 +713,13 @@ module dcr_tb;
     return key;
   endfunction
 
+  // A key never used before, in a set with a free way
   function automatic logic [31:0] fresh_key();
-    return fresh_key_at(3'($urandom()), 8'($urandom()));
+    logic [31:0] key;
+    do
+      key = fresh_key_at(3'($urandom()), 8'($urandom()));
+    while (model.occupancy[key_place(key)] >= 2 || place_busy(key_place(key)));
+    return key;
   endfunction
 
   function automatic bit offered(logic [31:0] key);
@@ -759,6 +764,8 @@ module dcr_tb;
 
   bit          generating;
   int          generate_accounts;
+  int          generate_banks;
+  int          generate_sets;
   bit          generate_parking;
   bit          generate_errors;
   int          pool_target;
@@ -792,7 +799,8 @@ module dcr_tb;
     int          tries;
     tries = 0;
     do begin
-      key = key_at(3'($urandom()), 8'($urandom()), 21'($urandom()));
+      key = key_at(3'($urandom_range(0, generate_banks - 1)), 8'($urandom_range(0, generate_sets - 1)),
+                   21'($urandom()));
       tries++;
     end while ((used_key.exists(key) || model.occupancy[key_place(key)] >= 2 || place_busy(key_place(key))) &&
                tries < 20);
@@ -1009,8 +1017,13 @@ module dcr_tb;
 
   // Random traffic with parking, replays, expiry, errors and random delta_ready
   task automatic test_random();
-    logic [63:0] value;
     generate_accounts = 16;
+
+    // an even seed crowds the orders into two banks of 16 sets each
+    if (seed % 2 == 0) begin
+      generate_banks = 2;
+      generate_sets = 16;
+    end
     generate_parking = 1'b1;
     generate_errors = 1'b1;
     pool_target = 48;
@@ -1974,6 +1987,8 @@ module dcr_tb;
     generate_parking = 1'b0;
     generate_errors = 1'b0;
     pool_target = 32;
+    generate_banks = 8;
+    generate_sets = 256;
     for (int i = 0; i < ACCOUNTS; i++)
       touched_ever[i] = 1'b0;
 
