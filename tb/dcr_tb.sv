@@ -1156,7 +1156,6 @@ module dcr_tb;
   // Control reset in mid-access while records flow
   task automatic test_control_reset();
     logic [31:0] data;
-    logic [31:0] low;
     logic [31:0] high;
     logic [1:0]  response;
     logic [6:0]  account;
@@ -1540,7 +1539,6 @@ module dcr_tb;
     for (int round = 0; round < 3; round++) begin
       logic [15:0] parked_sequences[$];
       logic [15:0] expected_sequences[$];
-      logic [15:0] first;
       case (round)
         0: parked_sequences = '{16'd6, 16'd4};
         1: parked_sequences = '{16'd34, 16'd18};
@@ -1548,11 +1546,8 @@ module dcr_tb;
       endcase
       key = fresh_key();
       send_quiet(order_record(ORDER_NEW, key, 32'd4000 + 32'(round), 24'd100000, account, 1'b0), 1'b1);
-      first = 16'd1;
-      if (round == 0) begin
+      if (round == 0)
         send_quiet(report_record(REPORT_PARTIAL, key, 16'd1, fresh_price(), 24'd10, 2'd0), 1'b0);
-        first = 16'd2;
-      end
       @(posedge clk);
       foreach (parked_sequences[i])
         push_report(report_record(REPORT_PARTIAL, key, parked_sequences[i], fresh_price(), 24'd10, 2'd0));
@@ -1577,7 +1572,6 @@ module dcr_tb;
     logic [31:0] keys[$];
     logic [31:0] fillers[$];
     logic [31:0] key;
-    logic [31:0] expired_before;
 
     // random traffic with long stretches of delta_ready low
     generate_accounts = 16;
@@ -1610,7 +1604,6 @@ module dcr_tb;
     end
     wait_quiet();
     set_park_age(16'd24);
-    expired_before = model.expired;
     for (int episode = 0; episode < 12; episode++) begin
       int count;
       count = 7 + episode;
@@ -1655,7 +1648,6 @@ module dcr_tb;
     logic [31:0] keys[$];
     logic [31:0] fillers[$];
     logic [31:0] expired_before;
-    logic [15:0] sequence_number;
 
     set_park_age(16'd200);
 
