@@ -205,7 +205,7 @@ order's next expected sequence, and a parked report that matches is replayed.
 A replayed report is processed like a new one, and gives its delta word then.
 Replays are issued ahead of both streams.
 
-The parking buffer holds ``PARK_ENTRIES`` reports (16). A report that must
+The parking buffer holds ``PARK_ENTRIES`` reports (8). A report that must
 park while the buffer is full leaves at once with code 7 and is not applied.
 A parked report that has waited ``PARK_AGE`` cycles without a match expires.
 The buffer then replays the lowest parked sequence of the expired report's

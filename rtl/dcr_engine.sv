@@ -2,7 +2,7 @@
 module dcr_engine
   import dcr_pkg::*;
 #(
-  parameter int PARK_ENTRIES = 16
+  parameter int PARK_ENTRIES = 8
 ) (
   // clocks and resets
   input  logic         clk,

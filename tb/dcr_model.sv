@@ -1,7 +1,7 @@
 // Transaction-level reference model of the drop-copy reconciliation engine
 package dcr_model;
 
-  localparam int PARK_ENTRIES = 16;
+  localparam int PARK_ENTRIES = 8;
   localparam int ACCOUNTS = 128;
   localparam int PLACES = 2048;
   localparam logic [15:0] PARK_AGE_RESET = 16'd1024;
