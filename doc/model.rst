@@ -334,8 +334,9 @@ and the plan leave room. The RTL follows them.
 * A reject of a replace is applied in the open and in the cancel pending
   state.
 * The arbiter's credit counters take returns at the edge after the
-  registered pulse, and the issue check uses the counters only. The
-  history depth of 6 rests on this.
+  registered pulse, and the issue check uses the counters only. A run in
+  which the issue check also counts the pulses of the same cycle needs the
+  same history depth of 6.
 * The arbiter issues the highest requester that has both credits, so a
   replay held by its bank's credits does not hold back a record for another
   bank.
