@@ -154,6 +154,11 @@ Its set way is then free for a later new order.
 Processing
 ----------
 
+A key may be used for a new order only once its former order has been
+removed and every report of the former order has left as a delta word. The
+engine cannot tell two orders of one key apart, so a report of the former
+order that is still parked, or arrives late, is applied to the new one.
+
 Records are processed one at a time in the order in which the engine issues
 them. The issue order is the order of acceptance within one stream. Between
 the streams, and between a stream and a replay, the order is free: a test
@@ -200,8 +205,9 @@ refused with code 9 or 11, so that later reports are not held up.
 A report whose sequence is below the expected one has code 4 and no effect. A
 report whose sequence is above the expected one, or whose order is not in the
 table, is parked in the parking buffer and gives no delta word yet. Whenever
-an order is entered or a report applied, the buffer is searched for that
-order's next expected sequence, and a parked report that matches is replayed.
+an order is entered, and whenever an in-sequence report moves the expected
+sequence (applied or refused), the buffer is searched for that order's next
+expected sequence, and every parked report that matches is replayed.
 A replayed report is processed like a new one, and gives its delta word then.
 Replays are issued ahead of both streams.
 
