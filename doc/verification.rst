@@ -14,9 +14,9 @@ Reference model
 The model holds the open-order table as the specification defines it: the
 key hash onto eight banks of 256 sets of two ways, each open order with its
 account, side, price, open quantity, next expected sequence and state. It
-also holds the parking buffer of 16 reports, the replays that a lookup has
-found, the four 64-bit exposure totals of every account, the counters and
-``PARK_AGE``. Applying one record gives its delta word and changes the state
+also holds the parking buffer of ``PARK_ENTRIES`` (8) reports, the replays
+that a search has found, the four 64-bit exposure totals of every account,
+the counters and ``PARK_AGE``. Applying one record gives its delta word and changes the state
 exactly as the tables of the specification say, including the lower-code rule
 where two codes apply.
 
@@ -37,7 +37,7 @@ The record whose predicted word equals the observed word is applied, and the
 run fails when none does. The random traffic is built so that at most one
 candidate can match. A record of an order is only offered once every earlier
 record of that order has been answered, every fill has its own price, and no
-more than ten parking entries are spoken for at a time, so the buffer never
+more than six parking entries are spoken for at a time, so the buffer never
 fills by accident.
 
 Three counters depend on timing that the specification leaves open. When a report of an order is taken
@@ -162,15 +162,18 @@ design review are those of the review table in the design review document.
        removal of every order.
      -
    * - ``+test=overflow_expiry``
-     - With ``PARK_AGE`` 64: 16 reports of unknown orders fill the buffer
-       (``STATUS`` shows 16), report 5 of an order that expects 4 and a report
+     - With ``PARK_AGE`` 64: eight reports of unknown orders fill the buffer
+       (``STATUS`` shows 8), report 5 of an order that expects 4 and a report
        of an unknown order leave with code 7 while an order event still
-       flows, and the 16 expire with code 8. Report 4 applies, 6 and 7 park,
+       flows, and the eight expire with code 8. Report 4 applies, 6 and 7 park,
        6 expires with code 1 and 7 replays at once. A report parked twice
        with the one before it lost expires once with code 1 and once with
-       code 4. A report of a closed order expires with code 8. Reports of one
-       order parked from high to low sequence (6 and 4, 34 and 18, and 9, 5,
-       17 and 3) expire lowest first, each with code 1. A burst of 40
+       code 4. A report of a closed order expires with code 8. A report parked
+       behind a refused in-sequence report (code 9, and code 11) is replayed,
+       and one search replays both copies of a report parked twice. Pairs of
+       reports of one order whose sequences differ in one bit, 0 to 5,
+       parked high one first, and reports 9, 5, 17 and 3 of another, expire
+       lowest first, each with code 1. A burst of 40
        reports of unknown orders overflows the buffer while it drains.
      - 2, 9
    * - ``+test=backpressure``
@@ -221,9 +224,8 @@ or leaves the outcome open.
 * Register bits outside the named fields of ``STATUS`` and ``PARK_AGE`` are
   not compared.
 * The traffic avoids cases whose outcome the specification does not settle:
-  a report parked behind a report that closes its order, a report of an
-  unknown kind that would park, an expired replay that would be refused with
-  code 9 or 11, and two parked reports with one key and sequence found by
-  one lookup.
-* ``PARK_ENTRIES`` is only run at 16, since a run may not override
-  parameters, and ``scan_en`` stays low.
+  a report parked behind a report that closes its order (whether the
+  search then replays it to park again), a report of an unknown kind that
+  would park, and an expired replay that would be refused with code 9 or 11.
+* ``PARK_ENTRIES`` is only run at its default of 8, since a run may not
+  override parameters, and ``scan_en`` stays low.

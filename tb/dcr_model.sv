@@ -468,7 +468,7 @@ package dcr_model;
         lookup(out.key, out.entry.next_sequence, chain);
     endfunction
 
-    // A parked report that waits for this key and sequence_number moves to the replay list
+    // Every parked report that waits for this key and sequence moves to the replay list
     function void lookup(logic [31:0] key, logic [15:0] sequence_number, bit chain);
       for (int i = 0; i < parked.size(); i++)
         if (parked[i].data[31:0] == key && parked[i].data[103:88] == sequence_number) begin
@@ -476,7 +476,7 @@ package dcr_model;
           parked[i].chain = chain;
           pending.push_back(parked[i]);
           parked.delete(i);
-          return;
+          i--;
         end
     endfunction
 
@@ -551,7 +551,7 @@ package dcr_model;
         candidates.push_back(candidate);
       end
 
-      // expiry of the lowest parked sequence_number of a key, among the parked
+      // expiry of the lowest parked sequence of a key, among the parked
       // reports and those of the stream that parked before this word
       for (int i = 0; i < parked.size(); i++) begin
         key = parked[i].data[31:0];

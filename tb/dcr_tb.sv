@@ -4,7 +4,7 @@ module dcr_tb;
   import dcr_model::*;
 
   localparam int AXI_LIMIT = 4000;
-  localparam int RESERVED_SLOTS = 10;
+  localparam int RESERVED_SLOTS = 6;
 
   // Clocks and resets
   real    period_ns;
@@ -829,7 +829,7 @@ module dcr_tb;
     endcase
   endfunction
 
-  // Reports that arrive out of sequence_number: the gap filler comes last, or never
+  // Reports that arrive out of sequence: the gap filler comes last, or never
   function automatic void generate_batch(logic [31:0] key, order_t entry, bit lost);
     int          count;
     logic [15:0] sequence_list[$];
@@ -1467,7 +1467,7 @@ module dcr_tb;
     set_park_age(16'd64);
     account = 7'd5;
 
-    // an order that expects sequence_number 4
+    // an order that expects sequence 4
     key = fresh_key();
     send_quiet(order_record(ORDER_NEW, key, 32'd1000, 24'd100000, account, 1'b0), 1'b1);
     for (int sequence_number = 1; sequence_number <= 3; sequence_number++)
@@ -1484,7 +1484,7 @@ module dcr_tb;
       fail("the buffer did not fill");
     check_register(ADDRESS_STATUS, {16'd0, 8'(PARK_ENTRIES), 8'd1}, 32'h0000_FF01);
 
-    // report 5 overflows; a report of an unknown order too; in-sequence_number records still flow
+    // report 5 overflows; a report of an unknown order too; in-sequence records still flow
     price = fresh_price();
     stale_key = fresh_key();
     @(posedge clk);
@@ -1513,7 +1513,7 @@ module dcr_tb;
     if (model.expired != expired_before + 1 || model.replays != replays_before + 2)
       fail("report 6 did not expire alone with report 7 replayed after it");
     if (model.orders[key].next_sequence != 16'd8)
-      fail("the order does not expect sequence_number 8");
+      fail("the order does not expect sequence 8");
     check_counters();
 
     // a duplicate from expiry: 1 is lost, 2 parks twice
@@ -1535,13 +1535,46 @@ module dcr_tb;
     if (last_word[127:124] != CODE_STALE || last_word[119:113] != 0)
       fail("a report of a closed order did not expire as stale with account 0");
 
+    // an in-sequence report that is refused still releases the report after it
+    for (int round = 0; round < 2; round++) begin
+      key = fresh_key();
+      send_quiet(order_record(ORDER_NEW, key, 32'd3500 + 32'(round), 24'd1000, account, 1'b1), 1'b1);
+      replays_before = model.replays;
+      send_quiet(report_record(REPORT_PARTIAL, key, 16'd2, fresh_price(), 24'd10, 2'd0), 1'b0);
+      if (round == 0)
+        send_quiet(report_record(REPORT_REJECT, key, 16'd1, 0, 0, REJECTED_CANCEL), 1'b0);
+      else
+        send_quiet(report_record(4'd12, key, 16'd1, fresh_price(), 24'd10, 2'd0), 1'b0);
+      wait_parked_empty(2000);
+      if (model.replays != replays_before + 1 || model.orders[key].next_sequence != 16'd3)
+        fail("a report parked behind a refused report was not replayed");
+      check_counters();
+    end
+
+    // one search replays every parked report that matches
+    key = fresh_key();
+    send_quiet(order_record(ORDER_NEW, key, 32'd3600, 24'd1000, account, 1'b1), 1'b1);
+    send_quiet(report_record(REPORT_PARTIAL, key, 16'd2, fresh_price(), 24'd10, 2'd0), 1'b0);
+    send_quiet(report_record(REPORT_PARTIAL, key, 16'd2, fresh_price(), 24'd10, 2'd0), 1'b0);
+    replays_before = model.replays;
+    send_quiet(report_record(REPORT_PARTIAL, key, 16'd1, fresh_price(), 24'd10, 2'd0), 1'b0);
+    wait_parked_empty(2000);
+    if (model.replays != replays_before + 2 || last_word[127:124] != CODE_DUPLICATE)
+      fail("a search did not replay both copies of a parked report");
+    check_counters();
+
     // the lowest parked sequence expires first, whatever the order of parking
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 7; round++) begin
       logic [15:0] parked_sequences[$];
       logic [15:0] expected_sequences[$];
+      int          expired_count;
       case (round)
         0: parked_sequences = '{16'd6, 16'd4};
-        1: parked_sequences = '{16'd34, 16'd18};
+        1: parked_sequences = '{16'd5, 16'd4};
+        2: parked_sequences = '{16'd12, 16'd8};
+        3: parked_sequences = '{16'd24, 16'd16};
+        4: parked_sequences = '{16'd20, 16'd4};
+        5: parked_sequences = '{16'd48, 16'd16};
         default: parked_sequences = '{16'd9, 16'd5, 16'd17, 16'd3};
       endcase
       key = fresh_key();
@@ -1553,9 +1586,13 @@ module dcr_tb;
         push_report(report_record(REPORT_PARTIAL, key, parked_sequences[i], fresh_price(), 24'd10, 2'd0));
       expected_sequences = parked_sequences;
       expected_sequences.sort();
+      expired_count = 1;
+      for (int i = 1; i < expected_sequences.size(); i++)
+        if (expected_sequences[i] != expected_sequences[i - 1] + 16'd1)
+          expired_count++;
       expired_before = model.expired;
       wait_parked_empty(2000);
-      if (model.expired - expired_before != expected_sequences.size() ||
+      if (model.expired - expired_before != expired_count ||
           model.orders[key].next_sequence != expected_sequences[$] + 16'd1)
         fail("parked reports did not expire lowest sequence first");
     end
