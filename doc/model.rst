@@ -328,9 +328,8 @@ and the plan leave room. The RTL follows them.
   twice, and the second copy gives code 4.
 * A lookup does not change an entry that is already marked or expiring.
 * An expired report past a gap that is refused for its state or kind gives
-  code 9 or 11, not code 1, and the expected sequence still moves to its
-  sequence plus one. The specification should say so next to the rule that
-  the lower code is given.
+  code 1, the lower code, with zero deltas, and the expected sequence still
+  moves to its sequence plus one.
 * A reject of a replace is applied in the open and in the cancel pending
   state.
 * The arbiter's credit counters take returns at the edge after the

@@ -307,7 +307,8 @@ end;
 -- Execution reports
 
 -- Apply an in-sequence report, or an expired one past a gap, to its order.
--- The gap code yields to the refusal codes, because nothing was applied.
+-- The gap code is the lowest that applies, so it also stands over the
+-- refusal codes, as the specification gives the lower code.
 procedure apply_report(w: way_t; key: key_t; sequence: sequence_t;
                        report: report_t; gap: boolean);
 var
@@ -372,7 +373,7 @@ begin
     error "report kind without a code";
   end;
 
-  if gap & !refused then
+  if gap then
     code := 1;
   end;
 
