@@ -165,17 +165,18 @@ design review are those of the review table in the design review document.
      - With ``PARK_AGE`` 64: eight reports of unknown orders fill the buffer
        (``STATUS`` shows 8), report 5 of an order that expects 4 and a report
        of an unknown order leave with code 7 while an order event still
-       flows, and the eight expire with code 8. Report 4 applies, 6 and 7 park,
-       6 expires with code 1 and 7 replays at once. A report parked twice
-       with the one before it lost expires once with code 1 and once with
-       code 4. A report of a closed order expires with code 8. A report parked
-       behind a refused in-sequence report (code 9, and code 11) is replayed,
-       and one search replays both copies of a report parked twice. Pairs of
-       reports of one order whose sequences differ in one bit, 0 to 5,
-       parked high one first, and reports 9, 5, 17 and 3 of another, expire
-       lowest first, each with code 1. A burst of 40
+       flows, and the eight expire with code 8. Report 4 applies, 6 and 7
+       park, 6 expires with code 1 and 7 replays at once. A report parked
+       twice with the one before it lost expires once with code 1 and once
+       with code 4. A report of a closed order expires with code 8. A report
+       parked behind a refused in-sequence report (code 9, and code 11) is
+       replayed, and one search replays both copies of a report parked
+       twice. With one entry free, three reports back to back park once and
+       overflow twice. Pairs of reports of one order whose sequences differ
+       in one bit, 0 to 5, parked high one first, and reports 9, 5, 17 and 3
+       of another, expire lowest first, each with code 1. A burst of 40
        reports of unknown orders overflows the buffer while it drains.
-     - 2, 9
+     - 2, 9, and the findings of the message and pipeline models
    * - ``+test=backpressure``
      - Random traffic with ``delta_ready`` low for 100 to 500 cycles at a
        time. Then twelve episodes with ``PARK_AGE`` 24 and ``delta_ready``
@@ -193,11 +194,14 @@ design review are those of the review table in the design review document.
        4 back to back, after 0 to 2 other reports), a report offered 3 cycles
        ahead of its new order to 2 cycles after it, a report that parks 0 to
        13 records after its predecessor, so that it parks as the
-       predecessor's replay applies, and a closing fill with a new order to
-       the same set in the same or the next cycle. ``PARK_AGE`` is 200 and
-       the counters are read after each group, so a report that was missed
-       by a lookup shows as an expiry.
-     - 1, 2
+       predecessor's replay applies, two reports 0 to 9 cycles behind their
+       new order, while its table write is still in flight, replay chains of
+       two orders whose reports all came first, and two new orders to one set
+       back to back followed by a closing fill with a third new order to the
+       set in the same or the next cycle. ``PARK_AGE`` is 200 and the
+       counters are read after each group, so a report that a search missed
+       shows as an expiry.
+     - 1, 2, and the parking and history cases of the pipeline model
    * - ``+test=exposure``
      - Words and totals worked out by hand: a buy of 100 at 10 replaced to
        50 and overfilled by 80 (500 released, 800 filled, code 2, closed), a

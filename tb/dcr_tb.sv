@@ -1479,7 +1479,7 @@ module dcr_tb;
       keys.push_back(fresh_key());
       push_report(report_record(REPORT_PARTIAL, keys[i], 16'(1 + i % 3), fresh_price(), 24'd1, 2'd0));
     end
-    wait_quiet(8);
+    wait_quiet(24);
     if (model.parked.size() != PARK_ENTRIES)
       fail("the buffer did not fill");
     check_register(ADDRESS_STATUS, {16'd0, 8'(PARK_ENTRIES), 8'd1}, 32'h0000_FF01);
@@ -1491,7 +1491,7 @@ module dcr_tb;
     push_report(report_record(REPORT_PARTIAL, key, 16'd5, price, 24'd10, 2'd0));
     push_report(report_record(REPORT_CANCEL_ACK, stale_key, 16'd2, 0, 0, 2'd0));
     push_order(order_record(ORDER_REPLACE, key, 32'd1000, 24'd100000, 0, 0));
-    wait_quiet(8);
+    wait_quiet(24);
     if (model.overflows != 2)
       fail("reports that met a full buffer were not refused with code 7");
     if (!model.is_open(key))
@@ -1596,6 +1596,22 @@ module dcr_tb;
           model.orders[key].next_sequence != expected_sequences[$] + 16'd1)
         fail("parked reports did not expire lowest sequence first");
     end
+
+    // the full check counts the insert not yet stored: with one entry free,
+    // three reports back to back park once and overflow twice
+    @(posedge clk);
+    for (int i = 0; i < PARK_ENTRIES - 1; i++)
+      push_report(report_record(REPORT_PARTIAL, fresh_key(), 16'd1, fresh_price(), 24'd1, 2'd0));
+    wait_quiet(24);
+    key = fresh_key();
+    expired_before = model.overflows;
+    @(posedge clk);
+    for (int s = 1; s <= 3; s++)
+      push_report(report_record(REPORT_PARTIAL, key, 16'(s), fresh_price(), 24'd1, 2'd0));
+    wait_quiet(24);
+    if (model.overflows != expired_before + 2 || model.parked.size() != PARK_ENTRIES)
+      fail("three reports with one entry free did not park once and overflow twice");
+    wait_parked_empty(2000);
 
     // overflow while expiries leave, in a burst of unknown reports
     @(posedge clk);
@@ -1800,6 +1816,50 @@ module dcr_tb;
     end
     if (model.expired != expired_before)
       fail("a report parked beside a replay expired");
+    check_counters();
+
+    // reports that read the table while their new order's write is still in flight
+    for (int gap = 0; gap < 10; gap++) begin
+      key = fresh_key_at(3'd4, 8'($urandom_range(0, 255)));
+      @(posedge clk);
+      push_order(order_record(ORDER_NEW, key, fresh_price(), 24'd1000, 7'd9, 1'b0));
+      wait_cycles(gap);
+      push_report(report_record(REPORT_PARTIAL, key, 16'd1, fresh_price(), 24'd3, 2'd0));
+      push_report(report_record(REPORT_PARTIAL, key, 16'd2, fresh_price(), 24'd3, 2'd0));
+      wait_quiet(24);
+      wait_cycles(250);
+      wait_quiet(24);
+      if (!model.is_open(key) || model.orders[key].next_sequence != 16'd3)
+        fail($sformatf("reports %0d cycles behind their new order were not both applied", gap));
+    end
+    if (model.expired != expired_before)
+      fail("a report behind its new order expired");
+    check_counters();
+
+    // replay chains of two orders whose reports all came before them
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] first;
+      logic [31:0] second;
+      first = fresh_key();
+      second = fresh_key();
+      @(posedge clk);
+      for (int s = 3; s >= 1; s--)
+        push_report(report_record(REPORT_PARTIAL, first, 16'(s), fresh_price(), 24'd2, 2'd0));
+      for (int s = 2; s >= 1; s--)
+        push_report(report_record(REPORT_PARTIAL, second, 16'(s), fresh_price(), 24'd2, 2'd0));
+      wait_cycles(8 + 4 * round);
+      push_order(order_record(ORDER_NEW, first, fresh_price(), 24'd1000, 7'd10, 1'b1));
+      if (round % 2 == 1)
+        @(posedge clk);
+      push_order(order_record(ORDER_NEW, second, fresh_price(), 24'd1000, 7'd11, 1'b0));
+      wait_quiet(24);
+      wait_cycles(250);
+      wait_quiet(24);
+      if (model.orders[first].next_sequence != 16'd4 || model.orders[second].next_sequence != 16'd3)
+        fail("a replay chain before its new order was not applied in full");
+    end
+    if (model.expired != expired_before)
+      fail("a report of a replay chain expired");
     check_counters();
 
     // a closing fill and a new order to the same set in consecutive cycles
