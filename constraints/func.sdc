@@ -12,9 +12,10 @@ create_clock -name clk_ctl -period 2222 -waveform {0 1111} [get_ports clk_ctl]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Sign-off holds scan_en low in this mode. The flow leaves it free so that
-# placement and repair see the scan paths too and fix their hold.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# Test mode
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
+    # Sign-off holds scan_en low in this mode. The flow leaves it free so that
+    # placement and repair see the scan paths too and fix their hold.
     set_case_analysis 0 [get_ports scan_en]
 }
 

@@ -8,9 +8,10 @@ create_clock -name clk_ctl -period 5000 [get_ports clk_ctl]
 set_clock_uncertainty -setup 33 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift mode is defined by scan_en high. The flow leaves it free, as in
-# the functional constraints.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+# Test mode
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
+    # Shift mode is defined by scan_en high. The flow leaves it free, as in
+    # the functional constraints.
     set_case_analysis 1 [get_ports scan_en]
 }
 

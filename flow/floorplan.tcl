@@ -18,6 +18,10 @@ link_design dcr_engine
 read_sdc $::env(FLOW_SDC)
 source $stack_dir/setRC.tcl
 
+# The mapper's buffers go now, so that the sizing counts only what
+# placement starts from. Repair buffers the netlist again once placed.
+remove_buffers
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]

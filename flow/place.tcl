@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
 puts "place: $swapped flops replaced by scan flops"
 
 # Starting utilization, as the placement check counts it
-proc utilization {} {
+proc starting_utilization {} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set used 0.0
@@ -53,12 +53,11 @@ proc utilization {} {
     }
     return [expr {100.0 * $used / ([ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]])}]
 }
-puts [format "place: starting utilization %.1f%%" [utilization]]
+puts [format "place: starting utilization %.1f%%" [starting_utilization]]
 
-# Ties, one per load, then ports buffered
+# Ties, one per load, and a buffer at every port
 repair_tie_fanout -separation 0 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie_low 1]]
 repair_tie_fanout -separation 0 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
-remove_buffers
 buffer_ports -inputs -outputs -buffer_cell $buffer_cell
 global_connect
 
@@ -67,8 +66,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.55 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# Electrical repair
+# Electrical repair, then setup repair so that the placed slack shows the
+# logic rather than the mapper's first sizing
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100
 global_connect
 
 # Detailed placement
@@ -77,9 +78,23 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
+# Every supply pin on its net
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] has no supply"
+        }
+    }
+}
+
 # Figures as the placement check counts them
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
 set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set core_width [ord::dbu_to_microns [$core dx]]
+set core_height [ord::dbu_to_microns [$core dy]]
 set cells 0
 set cell_area 0.0
 set tap_area 0.0
@@ -100,11 +115,10 @@ foreach inst [$block getInsts] {
         }
     }
 }
-puts [format "place: outline %.3f x %.3f um, core %.3f x %.3f um" \
-    [ord::dbu_to_microns [[$block getDieArea] dx]] [ord::dbu_to_microns [[$block getDieArea] dy]] \
-    [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+set used [expr {$cell_area + $tap_area + $macro_area}]
+puts [format "place: outline %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
 puts [format "place: %d cells, %.0f um2, taps %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    $cells $cell_area $tap_area $macro_area [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+    $cells $cell_area $tap_area $macro_area [expr {100.0 * $used / ($core_width * $core_height)}]]
 puts [format "place: flavours RVT %d, LVT %d, SLVT %d (%.1f%% SLVT)" \
     [dict get $flavour_counts R] [dict get $flavour_counts L] [dict get $flavour_counts SL] \
     [expr {100.0 * [dict get $flavour_counts SL] / $cells}]]

@@ -26,7 +26,10 @@ setattr -unset init
 hierarchy -check -top $top
 
 # Generic synthesis, flat. The macros are black boxes and stay as they are.
-synth -top $top -flatten -noabc -run :fine
+# Multipliers are Booth encoded, and adders take Kogge-Stone carries in
+# place of the default ripple, which ABC does not restructure.
+set operator_args [list -booth -extra-map $flow_home/platforms/common/lcu_kogge_stone.v]
+synth -top $top -flatten -noabc {*}$operator_args -run :fine
 select -assert-min 20 t:fakeram_256x128 t:fakeregfile_128x64 %u
 setattr -set keep 1 t:fakeram_256x128 t:fakeregfile_128x64
 
@@ -37,7 +40,7 @@ if {[llength [tee -q -s result.string select -list t:ICGx1_ASAP7_75t_R]] == 0} {
 }
 
 # Fine synthesis without the platform's adder map, which slows the datapath
-synth -top $top -noabc -run fine:
+synth -top $top -noabc {*}$operator_args -run fine:
 opt -purge
 
 # Flops keep their registers' names, for equivalence
@@ -59,7 +62,9 @@ set lib_args {}
 foreach lib $slow_libs {
     lappend lib_args -liberty $lib
 }
-abc -script $flow_home/scripts/abc_speed.script {*}$lib_args {*}$dont_use_args -constr $constraints -D $period
+# The platform's area script maps for delay (map -B 0.9). Its default
+# speed script left the 64-bit exposure add as a ripple of majority gates.
+abc -script $flow_home/scripts/abc_area.script {*}$lib_args {*}$dont_use_args -constr $constraints -D $period
 
 # Clean-up and ties
 splitnets
