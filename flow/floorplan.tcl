@@ -45,10 +45,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + $area}]
-    # Scan replacement after placement swaps each DFFHQN for its SDFH twin
-    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    # Placement swaps each DFFHQN (DFFLQN) for its SDFH (SDFL) twin
+    if {[regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> edge drive flavour]} {
         incr flops
-        set scan_extra [expr {$scan_extra + [master_area SDFHx${drive}_ASAP7_75t_$flavour] - $area}]
+        set scan_extra [expr {$scan_extra + [master_area SDF${edge}x${drive}_ASAP7_75t_$flavour] - $area}]
     }
 }
 
