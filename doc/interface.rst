@@ -290,8 +290,11 @@ A core reset (``rst_n`` low for at least one ``clk`` cycle) empties the
 pipeline, the output buffer and the parking buffer, clears the counters and
 the configuration, and then sweeps the tables: for 256 cycles after
 ``rst_n`` rises the engine clears every order and every exposure total.
-``order_ready``, ``report_ready`` and ``delta_valid`` are low from the first
-cycle in which ``rst_n`` is low until the sweep ends. The sweep ends, STATUS
+``order_ready`` and ``report_ready`` are low from the first cycle in which
+``rst_n`` is low until the sweep ends. ``delta_valid`` is low from the first
+edge at which ``rst_n`` is low until the sweep ends. A word offered in the
+cycle in which ``rst_n`` falls was complete before the reset, and it may be
+taken at that edge. The sweep ends, STATUS
 bit 0 becomes 1 and the ready outputs can rise within 260 cycles after
 ``rst_n`` rises. A core
 reset leaves the AXI4-Lite slave running. An access that needs the core

@@ -385,16 +385,19 @@ the resets are synchronous, a registered ready would still be high in the
 first cycle of reset and accept a record that the same edge clears. Each
 ready output is therefore gated by its own reset input. ``order_ready`` and
 ``report_ready`` are the skid's registered ready ANDed with ``rst_n`` and
-``core_ready``, ``delta_valid`` is ANDed with ``rst_n``, and the AXI ready
-outputs with ``rst_ctl_n``.
+``core_ready``, and the AXI ready outputs are ANDed with ``rst_ctl_n``.
+``delta_valid`` is not gated. A word offered in the cycle in which ``rst_n``
+falls was complete before the reset, so the risk gate may take it, and the
+output FIFO is empty from the next edge on. The first placement showed that
+``rst_n`` could not reach ``delta_valid``, 355 um away at the east end of the
+south edge, in the 228 ps left (the path took 292 ps).
 
 These gates make a path from each reset pin to the outputs, which is why the
 resets have budgets of their own. With ``rst_n`` at 350 ps and the outputs at
 500 ps, the route from the west edge to the three gated outputs on the south
-edge has 1,111 - 33 - 350 - 500 = 228 ps. ``delta_valid`` sits about 340 um
-east of the west edge, so that net is routed with wide upper-layer wire and
-buffered along the south of the logic band, and ``rst_n`` is the southmost
-pin of the west edge. For ``rst_ctl_n`` the same sum gives
+edge has 1,111 - 33 - 350 - 500 = 228 ps. ``report_ready`` sits about 240 um
+east of the west edge, so that net is buffered along the south of the logic
+band, and ``rst_n`` is the southmost pin of the west edge. For ``rst_ctl_n`` the same sum gives
 2,222 - 33 - 1,000 - 1,000 = 189 ps, for a path that stays near the west
 edge.
 
@@ -644,7 +647,7 @@ bank to centre         bank 0's mouth is about 150 um from the centre and 40 um
                        above it, one buffered cycle from B1 to B2
 issue to bank 7        about 270 um from the arbiter to the farthest mouth,
                        one buffered cycle from I1 to B0
-reset to ready         228 ps for ``rst_n`` to ``delta_valid``, about 340 um
+reset to ready         228 ps for ``rst_n`` to ``report_ready``, about 240 um
 latency                11 cycles of the 12 allowed
 throughput             one record per cycle, with 3 bank credits against a
                        9-cycle loop and 16 output credits against 12

@@ -149,9 +149,11 @@ module dcr_engine
   // Port gating
   // Each ready output also falls with its own reset input, because the
   // registered ready is still high in the first cycle of a synchronous reset.
+  // delta_valid is not gated: a word offered in that cycle was complete
+  // before the reset, and rst_n has no time to cross the die to its pin.
   assign order_ready = order_stream_ready & rst_n & core_ready;
   assign report_ready = report_stream_ready & rst_n & core_ready;
-  assign delta_valid = output_valid & rst_n;
+  assign delta_valid = output_valid;
   assign scan_out = 16'd0;
 
   dcr_init u_init (

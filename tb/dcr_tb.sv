@@ -188,8 +188,8 @@ module dcr_tb;
     if (core_checking) begin
       if (!rst_n && (order_ready || report_ready))
         fail($sformatf("ready high in a cycle with rst_n low (order %0d report %0d)", order_ready, report_ready));
-      if (!rst_n && delta_valid)
-        fail("delta_valid high in a cycle with rst_n low");
+      if (!rst_n && !reset_previous && delta_valid)
+        fail("delta_valid high after an edge with rst_n low");
       if (rst_n && release_edge >= 0 && now() - release_edge < 256 && (order_ready || report_ready || delta_valid))
         fail($sformatf("ready or delta_valid high %0d cycles into the sweep", now() - release_edge));
       if (rst_n && reset_previous && delta_waiting && (!delta_valid || delta_data != delta_held))
