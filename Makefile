@@ -95,3 +95,13 @@ $(BUILD)/4_place.odb: $(BUILD)/place.md5
 
 clean-flow:
 	rm -rf $(BUILD)/*.odb $(BUILD)/*.v $(BUILD)/*.md5 $(BUILD)/*.log $(STACK)
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Murphi models, outside CI
+.PHONY: model
+model:
+	sh model/run.sh

@@ -1,0 +1,77 @@
+#!/bin/bash
+# Landing checks: sign-off's function groups, the flow through placement,
+# sign-off's early constraint check and the floorplan check
+set -uo pipefail
+
+CONFIG=signoff/dcr_engine.toml
+OUT=build/ci
+mkdir -p $OUT
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "ci: $name"
+    if "$@" > $OUT/$name.log 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED"
+        tail -40 $OUT/$name.log
+    fi
+}
+
+# A verdict line other than PASS, OPEN or PARTIAL fails the step
+verdict() {
+    local log=$1
+    tail -1 "$log"
+    tail -1 "$log" | grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL) '
+}
+
+function_checks() {
+    signoff run $CONFIG --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function -v > $OUT/function.out 2>&1
+    verdict $OUT/function.out
+}
+
+early_check() {
+    signoff run $CONFIG --early build/flow/4_place.odb -j 4 --out build/signoff/ci-early -v > $OUT/early.out 2>&1
+    verdict $OUT/early.out
+}
+
+floorplan_check() {
+    CHECK_ODB=build/flow/4_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+}
+
+# The flipped way must fail the check, or the check proves nothing
+floorplan_check_fails_on_bad_input() {
+    if CHECK_ODB=build/flow/4_place.odb CHECK_DAMAGE=tests/cases/floorplan_flipped_way.tcl \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl; then
+        echo "the check passed a flipped way"
+        return 1
+    fi
+    return 0
+}
+
+step stack make stack
+function_checks > $OUT/function.status 2>&1 &
+function_pid=$!
+step flow_place make flow-place
+if wait $function_pid; then
+    passed=$((passed + 1))
+    echo "ci: function passed"
+else
+    failed=$((failed + 1))
+    echo "ci: function FAILED"
+    grep -E "^(PASS|FAIL|ERROR|OPEN)|FAIL|error" $OUT/function.out | head -40
+fi
+tail -3 $OUT/function.out
+step early early_check
+tail -3 $OUT/early.out
+step floorplan floorplan_check
+grep "^check:" $OUT/floorplan.log
+step floorplan_bad_input floorplan_check_fails_on_bad_input
+
+echo "ci: $passed passed, $failed failed"
+[ $failed -eq 0 ]
