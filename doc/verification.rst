@@ -174,7 +174,9 @@ design review are those of the review table in the design review document.
        twice. With one entry free, three reports back to back park once and
        overflow twice. Pairs of reports of one order whose sequences differ
        in one bit, 0 to 5, parked high one first, and reports 9, 5, 17 and 3
-       of another, expire lowest first, each with code 1. A burst of 40
+       of another, expire lowest first, each with code 1, and so do pairs
+       placed so that a higher sequence sits in each entry from 0 to 6 with
+       the lower one above it. A burst of 40
        reports of unknown orders overflows the buffer while it drains.
      - 2, 9, and the findings of the message and pipeline models
    * - ``+test=backpressure``

@@ -1597,6 +1597,38 @@ module dcr_tb;
         fail("parked reports did not expire lowest sequence first");
     end
 
+    // the same with pairs in every entry, the higher sequence in the lower entry
+    for (int round = 0; round < 10; round++) begin
+      logic [15:0] high;
+      logic [15:0] low;
+      logic [31:0] pair_keys[$];
+      int          offset;
+      case (round / 2)
+        0: begin high = 16'd6; low = 16'd4; end
+        1: begin high = 16'd5; low = 16'd4; end
+        2: begin high = 16'd12; low = 16'd8; end
+        3: begin high = 16'd24; low = 16'd16; end
+        default: begin high = 16'd48; low = 16'd16; end
+      endcase
+      offset = round % 2;
+      for (int m = 0; m < (PARK_ENTRIES - offset) / 2; m++) begin
+        pair_keys.push_back(fresh_key());
+        push_order(order_record(ORDER_NEW, pair_keys[m], fresh_price(), 24'd100000, account, 1'b0));
+      end
+      wait_quiet(24);
+      @(posedge clk);
+      for (int i = 0; i < offset; i++)
+        push_report(report_record(REPORT_PARTIAL, fresh_key(), 16'd1, fresh_price(), 24'd1, 2'd0));
+      foreach (pair_keys[m]) begin
+        push_report(report_record(REPORT_PARTIAL, pair_keys[m], high, fresh_price(), 24'd10, 2'd0));
+        push_report(report_record(REPORT_PARTIAL, pair_keys[m], low, fresh_price(), 24'd10, 2'd0));
+      end
+      wait_parked_empty(3000);
+      foreach (pair_keys[m])
+        if (model.orders[pair_keys[m]].next_sequence != high + 16'd1)
+          fail("pairs of parked reports did not leave lowest sequence first");
+    end
+
     // the full check counts the insert not yet stored: with one entry free,
     // three reports back to back park once and overflow twice
     @(posedge clk);
