@@ -65,7 +65,9 @@ write together, and can slow ``axi_rready`` and ``axi_bready``.
 These checks hold in every cycle of every run:
 
 * no ready output is high in a cycle in which its own reset input is low,
-  and ``delta_valid`` is low in every core reset cycle;
+  and ``delta_valid`` is low after every edge at which ``rst_n`` is low (a
+  word offered in the cycle in which ``rst_n`` falls may still be taken, and
+  is checked like any other);
 * ``order_ready``, ``report_ready`` and ``delta_valid`` stay low for 256
   cycles after ``rst_n`` rises;
 * a delta word, a read response and a write response stay unchanged until

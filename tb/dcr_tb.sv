@@ -207,7 +207,8 @@ module dcr_tb;
       probe_latency = now() - probe_accept;
       probe_waiting = 1'b0;
     end
-    if (rst_n && delta_valid && delta_ready) begin
+    // a word offered in the cycle rst_n falls was complete and may be taken
+    if ((rst_n || reset_previous) && delta_valid && delta_ready) begin
       if (!model.match_word(delta_data, now(), message))
         fail($sformatf("delta word %0d: %s", words_seen, message));
       words_seen++;
