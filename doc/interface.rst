@@ -134,7 +134,8 @@ Code  Name            Meaning
 11    bad kind        unknown kind, or a reject naming no known request
 ====  ==============  =====================================================
 
-Where two codes apply, the lower number is given.
+Where two codes apply, the lower number is given. An expired report applied
+past a gap therefore has code 1 even when it is refused, with zero deltas.
 
 Order table
 -----------
@@ -203,17 +204,21 @@ advances by one. An in-sequence report also advances the sequence when it is
 refused with code 9 or 11, so that later reports are not held up.
 
 A report whose sequence is below the expected one has code 4 and no effect. A
-report whose sequence is above the expected one, or whose order is not in the
-table, is parked in the parking buffer and gives no delta word yet. Whenever
+report of any kind whose sequence is above the expected one, or whose order is
+not in the table, is parked in the parking buffer and gives no delta word yet. Whenever
 an order is entered, and whenever an in-sequence report moves the expected
-sequence (applied or refused), the buffer is searched for that order's next
-expected sequence, and every parked report that matches is replayed.
+sequence (applied, refused, or removing the order), the buffer is searched
+for that order's next expected sequence, and every parked report that
+matches is replayed. A report replayed after its order was removed finds no
+order and parks again.
 A replayed report is processed like a new one, and gives its delta word then.
 Replays are issued ahead of both streams.
 
 The parking buffer holds ``PARK_ENTRIES`` reports (8). A report that must
 park while the buffer is full leaves at once with code 7 and is not applied.
 A parked report that has waited ``PARK_AGE`` cycles without a match expires.
+Expiries are handled one at a time, and each takes about 20 cycles to find
+its lowest sequence, so a report can leave some cycles after its age.
 The buffer then replays the lowest parked sequence of the expired report's
 key, marked as expired. If its order is open and the sequence is above the
 expected one, the report is applied with code 1 and the expected sequence

@@ -54,6 +54,17 @@ floorplan_check_fails_on_bad_input() {
     return 0
 }
 
+# The sizing script must refuse an outline narrower than the macro row
+floorplan_sizing_fails_on_bad_input() {
+    python3 tests/cases/macro_only_netlist.py build/flow/1_synth.v $OUT/macro_only.v || return 1
+    if SYNTH_NETLIST=$OUT/macro_only.v FLOOR_ODB=$OUT/macro_only.odb FLOW_SDC=constraints/func.sdc STACK_DIR=build/stack \
+        openroad -no_init -no_splash -threads 2 -exit flow/floorplan.tcl; then
+        echo "the floorplan took a macro-only netlist"
+        return 1
+    fi
+    grep -q "FAIL core width" $OUT/floorplan_sizing_bad_input.log
+}
+
 step stack make stack
 function_checks > $OUT/function.status 2>&1 &
 function_pid=$!
@@ -72,6 +83,7 @@ tail -3 $OUT/early.out
 step floorplan floorplan_check
 grep "^check:" $OUT/floorplan.log
 step floorplan_bad_input floorplan_check_fails_on_bad_input
+step floorplan_sizing_bad_input floorplan_sizing_fails_on_bad_input
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
