@@ -308,8 +308,14 @@ buffer never holds back the streams.
 ``PARK_ENTRIES`` moves the size of the block most. It is 16 in the plan, and
 8 to 32 are accepted. Each entry costs about 130 flops (the 110-bit report, a
 16-bit age stamp and its flags) and a 48-bit compare, about 66 um2 with scan
-flops. The size is chosen from the area of the first synthesis run and entered
-here. *The PARK_ENTRIES figure comes from the first synthesis run.*
+flops. The first full synthesis with 16 entries gave 56,069 cells, and the
+first placement 60,095, of which the parking buffer alone took about 10,300
+cells. The planned size is about 48,000 placed cells, so ``PARK_ENTRIES`` is
+set to 8, the smallest accepted size, which comes nearest. The block then
+places with about 61,600 cells and 3,400 taps (run ``place-3`` in ``runs/``),
+still about 28% over the plan. The excess is in the write buffers, the
+output FIFO and the two 32 x 24 lanes, none of which can shrink without
+losing a function.
 
 Output buffer and credits
 -------------------------
@@ -571,8 +577,11 @@ width check                           348.3 um against 339.5 um, 8.8 um
 ====================================  =====================================
 
 The die is the 2:1 rectangle, and the core is inset by 2.16 um (8 rows and 40
-sites) on each side. The real counts are entered here. *The cell count, the
-flop count and the cell area come from the first synthesis run.*
+sites) on each side. With ``PARK_ENTRIES`` at 8 the synthesized netlist has
+58,618 cells after the mapper's buffers are removed, 11,821 of them flops, in
+8,145 um2, plus 862 um2 when the flops become scan flops and 99 um2 of taps.
+The core then comes out at 356.94 x 176.31 um (die 361.26 x 180.63 um) at
+52.0%, 17.1 um wider than the macro row (run ``place-3``).
 
 The sizing script fails when the core is narrower than the macro row, and the
 floorplan is then redesigned. The utilization is never changed to make room.

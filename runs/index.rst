@@ -1,0 +1,22 @@
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is the
+slow corner (SS, 0.63 V, 100 C) in ``func`` with 5% OCV, 10% on the SRAMs'
+typical views and 33 ps of setup uncertainty, with ideal clocks and
+estimated wires, as the placement stage reports it. Hold, overflow and DRC
+are not measured before the clock tree and routing. Area is the standard
+cell area without taps.
+
+=================  =========  =====  ==========  ==========  =====  ========  =====  ==========  ======
+Run                RTL        Stage  WNS (ps)    TNS (ps)    Hold   Overflow  DRC    Cells       Area
+=================  =========  =====  ==========  ==========  =====  ========  =====  ==========  ======
+place-1            d3a857d    place  -139.8      -5,885.5    n/m    n/m       n/m    60,095      9,489
+place-2            54cb96a    place  -63.7       -100.6      n/m    n/m       n/m    64,216      9,605
+floorplan-narrow   20eeec4    floor  failed by design (core 304.07 um against a 339.80 um row)
+place-3            a841575    place  +1.6        0.0         n/m    n/m       n/m    64,983      9,672
+=================  =========  =====  ==========  ==========  =====  ========  =====  ==========  ======
+
+n/m: not measured at this stage. Cell counts include the 3,402 taps
+(3,502 in place-1). Records: ``place-1.rst``, ``place-2.rst``,
+``floorplan-narrow.rst``, ``place-3.rst``.
