@@ -77,9 +77,11 @@ flow runs keep their records in ``runs/``.
        the same under ``rst_ctl_n``, and the accepted request never gets a
        response.
      - medium
-     - Each ready output, and ``delta_valid``, is gated by its own reset
-       input. ``rst_n`` has a 350 ps budget so that the outputs keep their
-       500 ps.
+     - Each ready output is gated by its own reset input. ``rst_n`` has a
+       350 ps budget so that the outputs keep their 500 ps. ``delta_valid``
+       was gated too at first, but ``rst_n`` could not reach its pin in time
+       (run ``place-2``), and a word offered as ``rst_n`` falls is complete,
+       so it is left ungated.
      - ``+test=core_reset`` and ``+test=control_reset`` (each reset with
        valid high on every input, and an access in the first cycle after
        it). Port budgets in sign-off timing.
