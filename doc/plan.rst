@@ -499,54 +499,38 @@ The load is the SRAM figure that the analysis takes, 16 x 3.0 mW for the ways
 and 4 x 1.8 mW for the register files, 55.2 mW, and about 60 mW of logic.
 The logic figure is an estimate until the workload's activity gives the real
 one. The 115 mW draw 165 mA, and we plan each rail for 170 mA. The logic
-averages 2.8 uA/um2 over the logic band, and we size the grid for twice that
-(5.6 uA/um2), because the centre and the bank mouths are denser than the
-rest. A way draws 4.3 mA over its 16.72 x 84 um.
+averages 2.8 uA/um2 over the logic band, and the centre and the bank mouths
+are denser than the rest. A way draws 4.3 mA over its 16.72 x 84 um.
 
-=======  ========  ===============================  ============================
-Layer    Width     Pitch of a VDD and VSS pair      Where
-=======  ========  ===============================  ============================
-M1       0.018 um  0.54 um (cell rails)             logic band
-M5       0.12 um   10.8 um (225 tracks)             logic band
-M5       0.12 um   8.36 um, two pairs a macro       over every macro, to reach
-                                                    its M4 supply stripes
-M6       0.544 um  10.88 um (170 tracks)            logic band, and in segments
-                                                    over each macro
-M7       0.544 um  21.22 um, 16 pairs               full height, block pins
-=======  ========  ===============================  ============================
+The grid as built (``flow/pdn.tcl``) is a mesh of one VDD and VSS pair at
+each pitch.
 
-The M7 pitch is half a bank pair. The first pair stands 10.6 um from the
-row's west end, so every M7 strap lies over a way and the outermost ones are
-15 um from the core edges. No strap enters a channel. Over the macro row the
-grid is drawn for each macro alone, so M6 doesn't cross the channels either.
-Vias between M6 and M7 take the cut pitch that the kit's V6 spacing needs.
+=======  ========  =========  ============================================
+Layer    Width     Pitch      Where
+=======  ========  =========  ============================================
+M1, M2   0.018 um  0.54 um    cell rails, logic band
+M5       0.12 um   10.8 um    logic band; over every way, to reach its M4
+                              supply stripes
+M5       0.12 um   2.7 um     over each register file, which is narrower
+                              than the logic band's pitch
+M6       0.288 um  21.6 um    whole core, outside the channels
+M7       0.288 um  21.6 um    whole core, outside the channels; block pins
+=======  ========  =========  ============================================
 
-The drop adds up layer by layer. Each figure is the worst point of that layer
-at twice the average logic density. The sheet resistances are those of the
-kit's extraction rules, except M1, where we take the platform's larger
-correlation value of 70 ohm/um.
+No strap enters a channel: the channels are blocked on M5 to M7 while the
+grid is drawn. Vias between M6 and M7 take a cut pitch of 0.34 x 0.08 um,
+since the default array breaks the kit's V6 spacing.
 
-======================================================  ========
-Part of the path                                         mV
-======================================================  ========
-M1 rail between M5 straps 10.8 um apart                 3.1
-via stack M1 to M5 (32 uA a crossing, about 42 ohm)     1.4
-M5 strap between M6 straps 10.88 um apart               3.4
-vias M5 to M6                                           0.2
-M6 strap between M7 straps 21.22 um apart               2.4
-vias M6 to M7                                           0.3
-M7 pins                                                 0
-total, middle of the block                              10.8
-total, near the east and west edges                     13.2
-======================================================  ========
-
-Near the east and west edges the outermost M7 straps stand 15 um in, and
-that length of M6 is fed from one side only, which gives 4.8 mV instead of
-2.4 mV. At the average density the drop is about half of these figures. A way adds about 1.5
-mV in the M5 straps over it and 0.8 mV in its M6 segments, well inside the
-logic band's figure. The margin of 8 mV or more covers the logic estimate.
-The grid costs about 4% of the M5 tracks, 12% of M6 and 8% of M7 in the logic
-band, and 5% of M5 over the macros.
+The drop adds up layer by layer. A strap fed at both ends drops J x (strip
+it collects) x (ohms a micron) x span^2 / 8, and at the mean density of 2.9
+uA/um2 that gives 0.3 mV in the rails, 7.2 mV in the M5 straps, 5.0 mV in
+the M6 straps and about 1 mV in the via stacks, 13.5 mV or 1.9% of the
+supply. At twice the mean density, which the centre and the bank mouths may
+reach, the same sum is about 27 mV, over the 21 mV limit. A grid with M6 at
+half the pitch and wider M6 and M7 straps (0.544 um) would bring the dense
+spots to about 11 to 13 mV, at the cost of about 12% of the M6 tracks in the
+logic band. Which one is needed is decided by sign-off's IR analysis with the
+workload's power, which has not been run yet.
 
 Floorplan
 ---------
