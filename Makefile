@@ -105,3 +105,19 @@ ci:
 .PHONY: model
 model:
 	sh model/run.sh
+
+# Clock trees, from the stitched database once the scan stage exists
+.PHONY: cts route finish flow-final
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+finish: $(BUILD)/8_final.gds
+flow-final: finish
+
+CTS_SOURCE := $(if $(wildcard flow/scan.tcl),$(BUILD)/5_scan.odb,$(BUILD)/4_place.odb)
+CTS_INPUTS := flow/cts.tcl flow/platform.tcl $(FLOW_SDC) $(CTS_SOURCE)
+$(BUILD)/cts.md5: FORCE $(CTS_SOURCE)
+	$(call stamp,$(CTS_INPUTS),)
+$(BUILD)/6_cts.odb: $(BUILD)/cts.md5
+	SCAN_ODB=$(CTS_SOURCE) CTS_ODB=$@ REPORT_DIR=$(BUILD) \
+		$(OPENROAD) flow/cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
+	@grep "^cts:" $(BUILD)/6_cts.log

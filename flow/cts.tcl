@@ -1,0 +1,247 @@
+# Clock trees of dcr_engine
+#
+# Environment: SCAN_ODB, CTS_ODB, FLOW_SDC, REPORT_DIR
+
+source [file dirname [info script]]/platform.tcl
+
+# Corners: SS for setup, FF for hold, TT for the clock slew limit
+set corners {SS TT FF}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(SCAN_ODB)
+read_sdc $::env(FLOW_SDC)
+source $stack_dir/setRC.tcl
+set_dont_use $dont_use
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set reports $::env(REPORT_DIR)
+set start [clock seconds]
+
+# The platform's clock wire estimate is M1-like. The trees run on M4 to M7.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree. The builder would put the 24 pins on a macro
+# tree of their own, clocked well before the registers that feed them, so
+# they are hung on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk wclk rclk}} continue
+        dict lappend macro_clocks [$inst getName] [list [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        $iterm disconnect
+    }
+}
+puts "cts: [dict size $macro_clocks] macros taken off the tree"
+
+# Trees from the west edge pins along the logic band
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -root_buf BUFx12f_ASAP7_75t_R \
+    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Leaf buffers of a clock tree: buffers that drive a register directly,
+# reached from the port through buffers only (no clock gate on the way)
+proc leaf_buffers {port_net} {
+    set leaves {}
+    set queue [list $port_net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [[$inst findITerm Y] getNet]
+            if {$out eq "NULL"} continue
+            lappend queue $out
+            foreach load [$out getITerms] {
+                if {![$load isInputSignal]} continue
+                set name [[[$load getInst] getMaster] getName]
+                if {![string match BUF* $name] && ![string match ICG* $name]} {
+                    lappend leaves $inst
+                    break
+                }
+            }
+        }
+    }
+    return $leaves
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# SRAM clocks on the register tree. Each macro gets its own buffer at the
+# mouth under its clock pins, fed from the input of the nearest leaf buffer
+# so that it arrives with the registers around it. The wire from the mouth
+# up the channel is wide, from the LEF's M7 width table.
+create_ndr -name macro_clock -width {M5 0.12 M7 0.16}
+set ndr [$block findNonDefaultRule macro_clock]
+set leaves {}
+dict for {name pins} $macro_clocks {
+    foreach pin $pins {
+        lassign $pin pin_name net_name
+        if {![dict exists $leaves $net_name]} {
+            dict set leaves $net_name [leaf_buffers [$block findNet $net_name]]
+        }
+    }
+}
+set macro_buffers {}
+dict for {name pins} $macro_clocks {
+    set inst [$block findInst $name]
+    set net_name [lindex $pins 0 1]
+    set pin_x 0
+    foreach pin $pins {
+        set pin_box [[$inst findITerm [lindex $pin 0]] getBBox]
+        incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    }
+    set mouth_x [expr {$pin_x / [llength $pins]}]
+    set mouth_y [expr {[[$inst getBBox] yMin] - 2 * $dbu}]
+    set nearest ""
+    set best 1e18
+    foreach leaf [dict get $leaves $net_name] {
+        lassign [centre $leaf] x y
+        set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $leaf
+        }
+    }
+    if {$nearest eq ""} { error "no leaf buffer on $net_name for $name" }
+    set source [[$nearest findITerm A] getNet]
+    set index [llength $macro_buffers]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] macro_clock_buffer_$index]
+    $buffer setLocation $mouth_x $mouth_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $source
+    set leaf_net [odb::dbNet_create $block macro_clock_$index]
+    $leaf_net setSigType CLOCK
+    $leaf_net setNonDefaultRule $ndr
+    [$buffer findITerm Y] connect $leaf_net
+    foreach pin $pins {
+        [$inst findITerm [lindex $pin 0]] connect $leaf_net
+    }
+    lappend macro_buffers $buffer
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "cts: [llength $macro_buffers] macro clock buffers at the channel mouths"
+
+# Mean latency of a clock's registers at one corner, in ps
+proc mean_latency {clock corner} {
+    return [mean_clock_arrival $clock $corner]
+}
+
+# clk_ctl reaches its hundred registers far sooner than clk its twelve
+# thousand. Buffers at its root delay it to the mean of clk, to within half
+# a buffer, so that the two stay edge-aligned at the registers.
+set balance_cell BUFx4_ASAP7_75t_R
+set root [$block findNet clk_ctl]
+set root_box [[lindex [$root getBTerms] 0] getBBox]
+set root_location [list [expr {[$root_box xMax] / double($dbu) + 2.0}] [expr {[$root_box yMin] / double($dbu)}]]
+set balance_buffers 0
+proc add_balance_buffer {} {
+    global block balance_cell root_location balance_buffers
+    insert_buffer -net clk_ctl -buffer_cell $balance_cell -location $root_location \
+        -buffer_name clk_ctl_balance_$balance_buffers -net_name clk_ctl_balance
+    foreach iterm [[$block findNet clk_ctl] getITerms] {
+        set out [[$iterm getInst] findITerm Y]
+        if {$out ne "NULL"} { [$out getNet] setSigType CLOCK }
+    }
+    incr balance_buffers
+}
+set gap [expr {[mean_latency clk SS] - [mean_latency clk_ctl SS]}]
+puts [format "cts: clk_ctl %.1f ps early at SS" $gap]
+if {$gap > 0} {
+    add_balance_buffer
+    estimate_parasitics -placement
+    set first_gap $gap
+    set gap [expr {[mean_latency clk SS] - [mean_latency clk_ctl SS]}]
+    set step [expr {max($first_gap - $gap, 1.0)}]
+    set count [expr {int(round($gap / $step))}]
+    for {set index 0} {$index < min($count, 40)} {incr index} {
+        add_balance_buffer
+    }
+    estimate_parasitics -placement
+    set gap [expr {[mean_latency clk SS] - [mean_latency clk_ctl SS]}]
+    puts [format "cts: clk_ctl %.1f ps early at SS after %d buffers of %.1f ps" $gap $balance_buffers $step]
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $balance_buffers balance buffers on clk_ctl"
+
+# Port budgets now count from the built trees
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc figures {stage} {
+    foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} {
+            puts [format "$stage: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner \
+                [expr {$side eq "max" ? "setup" : "hold"}] \
+                [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+        }
+    }
+}
+figures "cts: before repair"
+
+# Timing repair: setup first, then hold with a margin for the flat sign-off
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+figures "cts"
+
+# Insertion delay and skew of each clock at its registers
+foreach clock {clk clk_ctl} {
+    set pins [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+    foreach corner $corners {
+        set values {}
+        dict for {pin times} $pins {
+            if {[dict exists $times $corner]} { lappend values [expr {1e12 * [dict get $times $corner]}] }
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        puts [format "cts: %-7s %s insertion %.1f ps (%.1f to %.1f), skew %.1f ps over %d registers" \
+            $clock $corner $mean $low $high [expr {$high - $low}] [llength $values]]
+    }
+}
+
+# Clock slew at every SRAM and register-file pin, typical corner
+set typical [list [sta::find_scene TT]]
+set worst 0.0
+dict for {name pins} $macro_clocks {
+    foreach pin $pins {
+        set vertex [lindex [[get_pins $name/[lindex $pin 0]] vertices] 0]
+        set slew [expr {max([$vertex slew_scenes_string rise $typical max 0 1], [$vertex slew_scenes_string fall $typical max 0 1])}]
+        set latency [expr {1e12 * [dict get [::clock_arrival::at_vertex $vertex rise] clk TT]}]
+        set worst [expr {max($worst, $slew)}]
+        puts [format "cts: slew %5.1f ps latency %6.1f ps at %s/%s" $slew $latency $name [lindex $pin 0]]
+    }
+}
+puts [format "cts: worst SRAM clock slew %.1f ps at TT (limit 60 ps)" $worst]
+
+report_checks -path_delay max -scenes SS -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/6_cts_setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/6_cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.txt
+puts "cts: [expr {[clock seconds] - $start}] s"
+
+write_db $::env(CTS_ODB)
