@@ -121,3 +121,16 @@ $(BUILD)/6_cts.odb: $(BUILD)/cts.md5
 	SCAN_ODB=$(CTS_SOURCE) CTS_ODB=$@ REPORT_DIR=$(BUILD) \
 		$(OPENROAD) flow/cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
 	@grep "^cts:" $(BUILD)/6_cts.log
+
+# Scan chains, stitched on the placed database
+.PHONY: scan
+scan: $(BUILD)/5_scan.odb
+
+SCAN_INPUTS := flow/scan.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/4_place.odb
+$(BUILD)/scan.md5: FORCE $(BUILD)/4_place.odb
+	$(call stamp,$(SCAN_INPUTS),)
+$(BUILD)/5_scan.odb: $(BUILD)/scan.md5
+	PLACE_ODB=$(BUILD)/4_place.odb SCAN_ODB=$@ SCAN_NETLIST=$(BUILD)/5_scan.v \
+		$(OPENROAD) flow/scan.tcl > $(BUILD)/5_scan.log 2>&1 || { tail -20 $(BUILD)/5_scan.log; exit 1; }
+	@grep "^scan: [0-9]\|^scan: worst" $(BUILD)/5_scan.log
+$(BUILD)/5_scan.v: $(BUILD)/5_scan.odb
