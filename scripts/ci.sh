@@ -1,6 +1,7 @@
 #!/bin/bash
 # Landing checks: sign-off's function groups, the flow through placement,
-# sign-off's early constraint check and the floorplan check
+# sign-off's early constraint check, the floorplan check, the scan stage
+# and the project's own checks
 set -uo pipefail
 
 CONFIG=signoff/dcr_engine.toml
@@ -65,6 +66,44 @@ floorplan_sizing_fails_on_bad_input() {
     grep -q "FAIL core width" $OUT/floorplan_sizing_bad_input.log
 }
 
+# Each own check must fail on its bad input, or it proves nothing
+fails_on_bad_input() {
+    local log=$1 pattern=$2
+    shift 2
+    if "$@" > $log 2>&1; then
+        cat $log
+        echo "the check passed its bad input"
+        return 1
+    fi
+    cat $log
+    tail -1 $log | grep -qE '^[0-9]+ passed, [1-9][0-9]* failed$' && grep -q "$pattern" $log
+}
+
+four_state_fails_on_bad_input() {
+    tests/cases/rtl_without_reset.sh build/scan/ci_rtl_without_reset || return 1
+    fails_on_bad_input $OUT/four_state_bad.out "FAIL axi_bvalid unknown" \
+        scripts/four_state --source build/scan/ci_rtl_without_reset --work build/scan/ci_four_state_bad
+}
+
+slvt_share_fails_on_bad_input() {
+    fails_on_bad_input $OUT/slvt_share_bad.out "FAIL SLVT" scripts/slvt_share tests/cases/slvt_heavy.v
+}
+
+gds_layers_fails_on_bad_input() {
+    $PYTHON_EXE tests/cases/gds_with_m8.py $OUT/gds_with_m8.gds || return 1
+    fails_on_bad_input $OUT/gds_layers_bad.out "FAIL M8" scripts/gds_layers $OUT/gds_with_m8.gds
+}
+
+scan_shift_fails_on_bad_input() {
+    python3 tests/cases/scan_cut_link.py build/flow/5_scan.v $OUT/scan_cut_link.v || return 1
+    fails_on_bad_input $OUT/scan_shift_bad.out "is broken" \
+        scripts/scan_shift $OUT/scan_cut_link.v --work build/scan/ci_shift_bad
+}
+
+step four_state scripts/four_state --work build/scan/ci_four_state
+step four_state_bad_input four_state_fails_on_bad_input
+step slvt_share_bad_input slvt_share_fails_on_bad_input
+step gds_layers_bad_input gds_layers_fails_on_bad_input
 step stack make stack
 function_checks > $OUT/function.status 2>&1 &
 function_pid=$!
@@ -84,6 +123,23 @@ step floorplan floorplan_check
 grep "^check:" $OUT/floorplan.log
 step floorplan_bad_input floorplan_check_fails_on_bad_input
 step floorplan_sizing_bad_input floorplan_sizing_fails_on_bad_input
+step slvt_share scripts/slvt_share build/flow/4_place.odb
+
+# Scan stage, and the shift simulation on its netlist beside the cut chain
+step scan make scan
+scan_shift_fails_on_bad_input > $OUT/scan_shift_bad_input.log 2>&1 &
+bad_shift_pid=$!
+step scan_shift scripts/scan_shift build/flow/5_scan.v --work build/scan/ci_shift
+tail -3 $OUT/scan_shift.log
+echo "ci: scan_shift_bad_input"
+if wait $bad_shift_pid; then
+    passed=$((passed + 1))
+    echo "ci: scan_shift_bad_input passed"
+else
+    failed=$((failed + 1))
+    echo "ci: scan_shift_bad_input FAILED"
+    tail -40 $OUT/scan_shift_bad_input.log
+fi
 
 echo "ci: $passed passed, $failed failed"
 [ $failed -eq 0 ]
