@@ -110,3 +110,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement"
+
+# Lockup latches where a scan chain passes from the clk flops to the clk_ctl
+# flops; they only pass data in shift.
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "scan lockup latches between the clk and clk_ctl flops of six chains"
