@@ -8,7 +8,7 @@ The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 t
 
 ## Status
 
-The block is not signed off. The RTL, the specification, the protocol models, the testbench and the flow through placement are complete, and placement meets 1.111 ns at the slow corner with ideal clocks. Scan stitching, the clock trees, routing, GDS and a whole `signoff run` are still open, and `signoff/pending` lists the project's own open items; no whole `signoff run` has been made yet.
+The block is not signed off. The RTL, the specification, the protocol models, the testbench, the flow through placement and the scan chains are complete, and placement meets 1.111 ns at the slow corner with ideal clocks. The clock trees, routing, GDS and a whole `signoff run` are still open, and `signoff/pending` lists the project's own open items; no whole `signoff run` has been made yet.
 
 | item | state | evidence |
 |---|---|---|
@@ -18,7 +18,9 @@ The block is not signed off. The RTL, the specification, the protocol models, th
 | mutants | 93.3% of 30, 90% of 20 in control logic | sign-off's draw at 5b7b076; survivors in `doc/verification.rst` |
 | coverage | 100% of lines and branches | sign-off at 5b7b076; joins CI at RTL freeze |
 | flow through placement | WNS +1.6 ps, TNS 0 | run `place-3` at a841575 (`runs/place-3.rst`) |
-| scan chains, clock trees, routing, GDS, sign-off | open | |
+| scan chains | 16 chains stitched by location | `make scan`; the shift simulation passes every chain |
+| own checks | scan shift, four-state reset, SLVT share, GDS layers, floorplan | each runs in CI and is seen to fail on its bad input in `tests/cases/` |
+| clock trees, routing, GDS, sign-off | open | |
 
 ## Targets
 
@@ -31,9 +33,10 @@ Figures are from the runs named; timing at placement has ideal clocks and estima
 | control clock | 2,222 ps, synchronous | timed with `clk` in one group | `constraints/func.sdc` |
 | port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | in the SDC, sign-off's `sdc` check passes in both modes | early check at 20eeec4 |
 | modes | `func` and `shift` at 200 MHz | both SDCs pass the early check | early check at 20eeec4 |
-| full scan, 16 balanced chains | 16 chains | 11,821 flops swapped for scan flops, chains not stitched | `place-3`, open |
+| full scan, 16 balanced chains | 16 chains within one flop | 16 chains of 738 to 739 flops, six with a lockup latch; `scripts/scan_shift` passes every chain of the stitched netlist (19 passed, 0 failed) | `make scan` on `place-3`, in CI |
 | clock gating | long-lived enabled registers | 53 clock gates | `place-3` |
-| SLVT share | at most 28% of instances | 18.2% | `place-3` |
+| SLVT share | at most 28% of instances | 18.2% (`scripts/slvt_share`) | `place-3`, in CI |
+| no unknown control output after reset | none | every control output known for 400 cycles (`scripts/four_state`, Icarus) | in CI |
 | starting utilization | 52% | 52.0% (53.0% after placement) | `place-3` |
 | static IR drop | at most 3% per rail | 1.9% estimated in `flow/pdn.tcl`, not analysed | open |
 | record-to-output latency | at most 12 cycles | 11 cycles | bench workload at 20eeec4 |
