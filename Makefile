@@ -134,3 +134,22 @@ $(BUILD)/5_scan.odb: $(BUILD)/scan.md5
 		$(OPENROAD) flow/scan.tcl > $(BUILD)/5_scan.log 2>&1 || { tail -20 $(BUILD)/5_scan.log; exit 1; }
 	@grep "^scan: [0-9]\|^scan: worst" $(BUILD)/5_scan.log
 $(BUILD)/5_scan.v: $(BUILD)/5_scan.odb
+
+# Routing, judged at global route before detailed routing
+ROUTE_INPUTS := flow/route.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/6_cts.odb
+$(BUILD)/route.md5: FORCE $(BUILD)/6_cts.odb
+	$(call stamp,$(ROUTE_INPUTS),)
+$(BUILD)/7_route.odb: $(BUILD)/route.md5
+	CTS_ODB=$(BUILD)/6_cts.odb ROUTE_ODB=$@ REPORT_DIR=$(BUILD) \
+		$(OPENROAD) flow/route.tcl > $(BUILD)/7_route.log 2>&1 || { tail -20 $(BUILD)/7_route.log; exit 1; }
+	@grep "^route:" $(BUILD)/7_route.log
+
+# Fill, final database, DEF, netlist and GDS
+FINISH_INPUTS := flow/finish.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_route.odb
+$(BUILD)/finish.md5: FORCE $(BUILD)/7_route.odb
+	$(call stamp,$(FINISH_INPUTS),)
+$(BUILD)/8_final.gds: $(BUILD)/finish.md5
+	ROUTE_ODB=$(BUILD)/7_route.odb FINAL_ODB=$(BUILD)/8_final.odb REPORT_DIR=$(BUILD) \
+		$(OPENROAD) flow/finish.tcl > $(BUILD)/8_final.log 2>&1 || { tail -20 $(BUILD)/8_final.log; exit 1; }
+	@grep "^finish:" $(BUILD)/8_final.log
+	scripts/gds_layers $@

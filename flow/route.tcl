@@ -1,0 +1,124 @@
+# Routing of dcr_engine on M2 to M7
+#
+# Environment: CTS_ODB, ROUTE_ODB, FLOW_SDC, REPORT_DIR
+
+source [file dirname [info script]]/platform.tcl
+
+# Corners: SS for setup, FF for hold
+set corners {SS FF}
+define_corners {*}$corners
+foreach corner $corners {
+    foreach lib [concat [corner_libs $corner] $macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::env(CTS_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $stack_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set block [ord::get_db_block]
+set reports $::env(REPORT_DIR)
+set start [clock seconds]
+
+proc figures {stage} {
+    foreach corner $::corners {
+        set scene [sta::find_scene $corner]
+        foreach side {max min} {
+            puts [format "$stage: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner \
+                [expr {$side eq "max" ? "setup" : "hold"}] \
+                [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
+                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+        }
+    }
+}
+
+# Congested cells in a report of the global router, one marker each. The
+# router writes the report only when congestion is left.
+proc congestion_count {path} {
+    if {![file exists $path]} { return 0 }
+    set handle [open $path r]
+    set count [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+    return $count
+}
+
+# Layers and their adjustments. Over the macro row only M5 to M7 remain,
+# and a channel mouth has to carry a bank's 256 read data nets. M2 and M3
+# lose more to the cell pins and the rails, M4 to the macro pins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.15
+
+# Global route, judged before any detailed routing
+pin_access
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/7_congestion.rpt
+set overflow [congestion_count $reports/7_congestion.rpt]
+puts "route: global route overflow in $overflow gcells"
+estimate_parasitics -global_routing
+figures "route: global route"
+if {$overflow > 0} {
+    write_db $reports/7_global_route_failed.odb
+    error "route: global route overflows at $overflow gcells, see 7_congestion.rpt"
+}
+
+# Repair on global-route parasitics, with the changed nets routed again
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
+global_connect
+estimate_parasitics -global_routing
+figures "route: repaired"
+
+# Detailed routing goes ahead only with setup within 5% of the period
+set setup_floor -55.0
+set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+set overflow [congestion_count $reports/7_congestion_repair_timing.rpt]
+if {$overflow > 0 || $setup_worst < $setup_floor} {
+    write_db $reports/7_global_route_failed.odb
+    error [format "route: stopped at global route, overflow %d gcells, SS setup %.1f ps" $overflow $setup_worst]
+}
+
+# Antennas. The kit's LEF has no antenna rules, so this finds nothing
+# unless the rules are added.
+if {[check_antennas -report_file $reports/7_antenna_global.txt]} {
+    repair_antennas -iterations 3
+    check_placement -verbose
+}
+puts "route: global route and repair [expr {[clock seconds] - $start}] s"
+
+# Detailed route
+detailed_route -output_drc $reports/7_route_drc.rpt \
+    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+set violations 0
+if {[file exists $reports/7_route_drc.rpt]} {
+    set handle [open $reports/7_route_drc.rpt r]
+    set violations [regexp -all -line {^violation type} [read $handle]]
+    close $handle
+}
+check_antennas -report_file $reports/7_antenna.txt
+
+# Wire length of the signal and clock nets
+set wire_length 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { incr wire_length [$wire getLength] }
+}
+puts [format "route: wire length %.0f um" [expr {$wire_length / double([$block getDefUnits])}]]
+puts "route: $violations DRC violations after detailed route"
+puts "route: [expr {[clock seconds] - $start}] s"
+
+write_db $::env(ROUTE_ODB)
