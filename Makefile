@@ -153,3 +153,24 @@ $(BUILD)/8_final.gds: $(BUILD)/finish.md5
 		$(OPENROAD) flow/finish.tcl > $(BUILD)/8_final.log 2>&1 || { tail -20 $(BUILD)/8_final.log; exit 1; }
 	@grep "^finish:" $(BUILD)/8_final.log
 	scripts/gds_layers $@
+
+# Hand-off views: GDS, LEF abstract, Liberty of each corner (one corner a
+# session), SPEF, the final netlist, the SDC of each mode and the stack script
+VIEWS := build/views
+VIEW_INPUTS := flow/views.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/8_final.gds
+$(VIEWS)/inputs.md5: FORCE $(BUILD)/8_final.gds
+	$(call stamp,$(VIEW_INPUTS),)
+$(VIEWS)/dcr_engine.lef: $(VIEWS)/inputs.md5
+	for corner in SS TT FF; do \
+		FINAL_ODB=$(BUILD)/8_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) \
+			$(OPENROAD) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(BUILD)/8_final.gds $(VIEWS)/dcr_engine.gds
+	cp $(BUILD)/8_final.v $(VIEWS)/dcr_engine.v
+	cp constraints/func.sdc $(VIEWS)/dcr_engine_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/dcr_engine_shift.sdc
+	cp flow/stack.tcl $(VIEWS)/stack.tcl
+	@ls $(VIEWS)
+
+.PHONY: views
+views: $(VIEWS)/dcr_engine.lef
