@@ -67,14 +67,15 @@ if {$overflow > 0} {
     error "route: global route overflows at $overflow gcells, see 7_congestion.rpt"
 }
 
-# Repair on global-route parasitics, with the changed nets routed again
+# Repair on global-route parasitics, with the changed nets routed again.
+# Hold stays with the tree stage: here the resizer ran for over twenty
+# minutes on the 1,584 SRAM data inputs without finishing a pass.
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
