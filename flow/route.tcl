@@ -100,9 +100,9 @@ if {[check_antennas -report_file $reports/7_antenna_global.txt]} {
 }
 puts "route: global route and repair [expr {[clock seconds] - $start}] s"
 
-# Detailed route
-detailed_route -output_drc $reports/7_route_drc.rpt \
-    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+# Detailed route, within the layers set above
+write_db $reports/7_global_route.odb
+detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations 0
 if {[file exists $reports/7_route_drc.rpt]} {
     set handle [open $reports/7_route_drc.rpt r]
