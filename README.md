@@ -8,7 +8,7 @@ The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 t
 
 ## Status
 
-The block is not signed off. The RTL, the specification, the protocol models, the testbench, the flow through placement and the scan chains are complete, and placement meets 1.111 ns at the slow corner with ideal clocks. The clock trees, routing, GDS and a whole `signoff run` are still open, and `signoff/pending` lists the project's own open items; no whole `signoff run` has been made yet.
+The block is not signed off. The RTL, the specification, the protocol models, the testbench, the flow through placement and the scan chains are complete, and placement meets 1.111 ns at the slow corner with ideal clocks. The clock trees are built and global routing has no overflow, but detailed routing, GDS and a whole `signoff run` are still open, and `signoff/pending` lists the project's own open items; no whole `signoff run` has been made yet.
 
 | item | state | evidence |
 |---|---|---|
@@ -20,16 +20,18 @@ The block is not signed off. The RTL, the specification, the protocol models, th
 | flow through placement | WNS +1.6 ps, TNS 0 | run `place-3` at a841575 (`runs/place-3.rst`) |
 | scan chains | 16 chains stitched by location | `make scan`; the shift simulation passes every chain |
 | own checks | scan shift, four-state reset, SLVT share, GDS layers, floorplan | each runs in CI and is seen to fail on its bad input in `tests/cases/` |
-| clock trees, routing, GDS, sign-off | open | |
+| clock trees | built; SS setup +1.6 ps and FF hold +2.2 ps after repair, 6,092 hold buffers | run `cts-1` |
+| global route | no overflow, 883,343 um, SS setup -1.3 ps after repair, FF hold -33.2 ps | runs `groute-1`, `route-1` |
+| detailed routing, GDS, hand-off views, sign-off | open: detailed routing has not finished; `make views` and the final stage are written but have not run on a routed database | `runs/route-1.rst` |
 
 ## Targets
 
-Figures are from the runs named; timing at placement has ideal clocks and estimated wires.
+Figures are from the runs named in `runs/`; timing at placement has ideal clocks and estimated wires, and the figures come from the RTL at a841575 and the scripts up to 08a2c5f.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | WNS +1.6 ps, TNS 0 (placed) | `place-3` |
-| hold at SS and FF | 0 ps | not measured before the clock tree | open |
+| hold at SS and FF | 0 ps | +2.2 ps at FF after the tree; -33.2 ps at the SRAM data inputs on global-route parasitics | `cts-1`, `route-1`, open |
 | control clock | 2,222 ps, synchronous | timed with `clk` in one group | `constraints/func.sdc` |
 | port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | in the SDC, sign-off's `sdc` check passes in both modes | early check at 20eeec4 |
 | modes | `func` and `shift` at 200 MHz | both SDCs pass the early check | early check at 20eeec4 |
