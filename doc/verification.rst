@@ -1,7 +1,7 @@
 Verification
 ============
 
-The engine is verified at its ports by one self-checking testbench,
+The engine is tested at its ports by one self-checking testbench,
 ``dcr_tb`` (``tb/dcr_tb.sv``), against a transaction-level reference model,
 ``dcr_model`` (``tb/dcr_model.sv``). Both are written from the interface
 specification, not from the RTL. The bench never looks inside the design, has
