@@ -237,3 +237,23 @@ or leaves the outcome open.
   would park, and an expired replay that would be refused with code 9 or 11.
 * ``PARK_ENTRIES`` is only run at its default of 8, since a run may not
   override parameters, and ``scan_en`` stays low.
+* The three cases above are now settled in the interface specification (a
+  report of any kind parks when ahead, removing an order searches the
+  buffer, and the gap code stands over a refusal), but the traffic does not
+  yet reach them.
+* A write buffer one entry shorter than the bank credits was not caught by
+  any run. It may be unreachable, since the credits bound the writes in
+  flight, but no proof of that is made here beyond the pipeline model.
+* Random traffic keeps at most six parking entries in use, so a full buffer
+  is only reached in the directed runs.
+
+Mutants
+-------
+
+Sign-off's draw of 30 mutants over all modules and 20 more in control logic
+runs in CI. At 20eeec4 the runs caught 96.7% and 95%. One mutant survives:
+bit 22 of the ``EXPIRED`` counter stuck at 0. Reaching it needs over four
+million expiries, which no run of a few thousand cycles gives, so it stays a
+listed survivor. Earlier survivors (the lowest-sequence expiry pick, a
+write response held against a slow ``bready``, a parked report that a search
+had found) each got a directed check.
