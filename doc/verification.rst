@@ -251,9 +251,12 @@ Mutants
 -------
 
 Sign-off's draw of 30 mutants over all modules and 20 more in control logic
-runs in CI. At 20eeec4 the runs caught 96.7% and 95%. One mutant survives:
-bit 22 of the ``EXPIRED`` counter stuck at 0. Reaching it needs over four
-million expiries, which no run of a few thousand cycles gives, so it stays a
-listed survivor. Earlier survivors (the lowest-sequence expiry pick, a
+runs in CI. At 08a2c5f the runs caught 96.7% and 95%, and two mutants
+survive. Bit 22 of the ``EXPIRED`` counter stuck at 0 needs over four million
+expiries, which no run of a few thousand cycles gives. The parking buffer's
+``offer_load`` stuck at 1 reloads the replay offer while it waits for the
+arbiter, so another found report can be offered first. Both are still
+replayed, and the specification leaves the order between replays free, so no
+check at the ports can tell the two apart. Both stay listed survivors. Earlier survivors (the lowest-sequence expiry pick, a
 write response held against a slow ``bready``, a parked report that a search
 had found) each got a directed check.
