@@ -23,7 +23,7 @@ This OpenROAD takes the routing layers from ``set_routing_layers`` alone, so
 the options were dropped (e3b7f0c), and the global-routed database is now kept
 as a resume point.
 
-The third attempt was still in detailed routing when this record was written.
-The FF hold miss at the SRAM data inputs (-33.2 ps on global-route
+The third attempt ended without a result during the detailed router's pin
+access, when the process that ran it was stopped. The FF hold miss at the SRAM data inputs (-33.2 ps on global-route
 parasitics) is expected to show again on extracted timing, and a hold fix on
 the routed database, by ECO, is the next step.
