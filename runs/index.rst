@@ -17,7 +17,7 @@ floorplan-narrow   20eeec4    floor  failed by design (core 304.07 um against a 
 place-3            a841575    place  +1.6        0.0         n/m    n/m       n/m    64,983      9,672
 cts-1              a841575    cts    +1.6        0.0         +2.2   n/m       n/m    81,006      n/m
 groute-1           a841575    grt    -62.9       -8,009.8    -36.3  0         n/m    81,006      n/m
-route-1            a841575    grt    -1.3        -1.6        -33.2  0         n/m    n/m         n/m
+route-1            a841575    grt    -1.3        -1.6        -33.2  0         20,186  n/m         n/m
 =================  =========  =====  ==========  ==========  =====  ========  =====  ==========  ======
 
 n/m: not measured at this stage. Cell counts include the 3,402 taps
@@ -25,5 +25,5 @@ n/m: not measured at this stage. Cell counts include the 3,402 taps
 timing has propagated clocks, and groute-1 has global-route parasitics before
 its repair. Records: ``place-1.rst``, ``place-2.rst``,
 ``floorplan-narrow.rst``, ``place-3.rst``, ``cts-1.rst``, ``groute-1.rst``,
-``route-1.rst`` (global route and setup repair; detailed routing not
-finished).
+``route-1.rst`` (global route and setup repair; detailed routing stopped
+after its first pass, whose 20,186 markers are the DRC column).

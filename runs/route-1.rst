@@ -27,3 +27,20 @@ The third attempt ended without a result during the detailed router's pin
 access, when the process that ran it was stopped. The FF hold miss at the SRAM data inputs (-33.2 ps on global-route
 parasitics) is expected to show again on extracted timing, and a hold fix on
 the routed database, by ECO, is the next step.
+
+A fourth attempt, on 14 threads, repeated global route and setup repair in
+830 s with the same figures and reached detailed routing. Its first pass took
+10 minutes 48 seconds and left the usual first-pass count of markers, most
+of them on M2 and M3:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 20186.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4 ...
+    Short                0      2   1356     42    310     12    261
+    eolKeepOut           0      0   5136      0    447      0    289
+    Total wire length = 755398 um.
+
+The run was stopped in the router's second pass, so there is still no routed
+database, DRC count after repair, extracted timing or GDS of the design.
+

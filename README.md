@@ -22,7 +22,7 @@ The block is not signed off. The RTL, the specification, the protocol models, th
 | own checks | scan shift, four-state reset, SLVT share, GDS layers, floorplan | each runs in CI and is seen to fail on its bad input in `tests/cases/` |
 | clock trees | built; SS setup +1.6 ps and FF hold +2.2 ps after repair, 6,092 hold buffers | run `cts-1` |
 | global route | no overflow, 883,343 um, SS setup -1.3 ps after repair, FF hold -33.2 ps | runs `groute-1`, `route-1` |
-| detailed routing, GDS, hand-off views, sign-off | open: detailed routing has not finished; `make views` and the final stage are written but have not run on a routed database | `runs/route-1.rst` |
+| detailed routing, GDS, hand-off views, sign-off | open: detailed routing stopped after its first pass (20,186 markers); `make views` and the final stage are written but have not run on a routed database | `runs/route-1.rst` |
 
 ## Targets
 
