@@ -8,19 +8,21 @@ estimated wires, as the placement stage reports it. Hold, overflow and DRC
 are not measured before the clock tree and routing. Area is the standard
 cell area without taps.
 
-=================  =========  =====  ==========  ==========  =====  ========  =====  ==========  ======
-Run                RTL        Stage  WNS (ps)    TNS (ps)    Hold   Overflow  DRC    Cells       Area
-=================  =========  =====  ==========  ==========  =====  ========  =====  ==========  ======
-place-1            d3a857d    place  -139.8      -5,885.5    n/m    n/m       n/m    60,095      9,489
-place-2            54cb96a    place  -63.7       -100.6      n/m    n/m       n/m    64,216      9,605
-floorplan-narrow   20eeec4    floor  failed by design (core 304.07 um against a 339.80 um row)
-place-3            a841575    place  +1.6        0.0         n/m    n/m       n/m    64,983      9,672
-cts-1              a841575    cts    +1.6        0.0         +2.2   n/m       n/m    81,006      n/m
-groute-1           a841575    grt    -62.9       -8,009.8    -36.3  0         n/m    81,006      n/m
-route-1            a841575    grt    -1.3        -1.6        -33.2  0         20,186  n/m         n/m
-=================  =========  =====  ==========  ==========  =====  ========  =====  ==========  ======
+================  =======  =====  ========  ========  =====  ========  ======  ======  =====
+Run               RTL      Stage  WNS (ps)  TNS (ps)  Hold   Overflow  DRC     Cells   Area
+================  =======  =====  ========  ========  =====  ========  ======  ======  =====
+place-1           d3a857d  place  -139.8    -5,885.5  n/m    n/m       n/m     60,095  9,489
+place-2           54cb96a  place  -63.7     -100.6    n/m    n/m       n/m     64,216  9,605
+floorplan-narrow  20eeec4  floor  n/a       n/a       n/a    n/a       n/a     21      0
+place-3           a841575  place  +1.6      0.0       n/m    n/m       n/m     64,983  9,672
+cts-1             a841575  cts    +1.6      0.0       +2.2   n/m       n/m     81,006  n/m
+groute-1          a841575  grt    -62.9     -8,009.8  -36.3  0         n/m     81,006  n/m
+route-1           a841575  grt    -1.3      -1.6      -33.2  0         20,186  n/m     n/m
+================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
-n/m: not measured at this stage. Cell counts include the 3,402 taps
+n/m: not measured at this stage. floorplan-narrow is the sizing check on a
+macro-only netlist, which stopped as it must (core 304.07 um against a
+339.80 um row). Cell counts include the 3,402 taps
 (3,502 in place-1). Hold is the fast corner's worst slack; from cts-1 on
 timing has propagated clocks, and groute-1 has global-route parasitics before
 its repair. Records: ``place-1.rst``, ``place-2.rst``,
