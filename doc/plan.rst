@@ -581,19 +581,29 @@ Macro row
 ~~~~~~~~~
 
 The 16 ways fill a row along the north edge, flush with it and centred in the
-core. Each bank is a facing pair. Way 0 is mirrored (MY, pins east), then
-comes a channel of 9.0 um with no standard cells, then way 1 (R0, pins west).
-Bank 0 is westmost, and pairs abut back to back, since no pins face there.
+core. Each bank is a facing pair. Way 0 is turned (R180, pins east), then
+comes a channel of 9.0 um with no standard cells, then way 1 (flipped, MX,
+pins west). Bank 0 is westmost, and pairs abut back to back, since no pins
+face there.
+
+Both ways stand upside down so that the clock pin, which the LEF puts at the
+top of the pin edge, comes 0.4 um above the macro's south edge, at the
+channel mouth beside the logic band. Upright, the clock pin was 84 um up the
+channel: its wire, at about 20 ohm/um on M4 and M5, gave 163 to 165 ps of
+clock slew at TT against the 60 ps limit, and clocked the SRAMs about 150 ps
+after the registers that feed them, which broke hold at their data inputs
+(runs ``cts-1`` and ``route-1``). Turned, the clock, enable and address pins
+lie in the bottom 4 um, the write data in the next 40 um and the read data in
+the top 40 um.
 
 Only M5 to M7 cross the row. M5 and M7 run north-south and M6 east-west, and
 M6 and M7 also carry the grid. A mouth of 9 um has about 430 usable tracks on
 M3, M5 and M7 at the platform's layer adjustment of 0.25. A pair has 256 read
 data nets and about 140 request nets, which would fill it to over 90%. The
-read data pins are in the bottom 37 um of each macro, nearest the logic, and
-only they use the mouth, which fills it to about 60%. Address, write data and
-enables run north over the pair on M5 or M7 and turn into the channel on M6
-at their pin rows, 39 to 84 um up. The clock leaves climb the channel on M7.
-Congestion at the mouths is judged at global route with the congestion map.
+request nets, nearest the logic, use the mouth, which fills it to about a
+third; the read data nets run north over the pair on M5 or M7 and turn into
+the channel on M6 at their pin rows, 44 to 84 um up. Congestion at the mouths
+is judged at global route with the congestion map.
 
 Logic band
 ~~~~~~~~~~

@@ -79,10 +79,11 @@ proc centre {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# SRAM clocks on the register tree. Each macro gets its own buffer at the
-# mouth under its clock pins, fed from the input of the nearest leaf buffer
-# so that it arrives with the registers around it. The wire from the mouth
-# up the channel is wide, from the LEF's M7 width table.
+# SRAM clocks on the register tree. Each macro gets its own buffer in the
+# logic rows at the macro edge nearest its clock pins (the south edge for
+# the turned order-table ways, the north edge for the register files), fed
+# from the input of the nearest leaf buffer so that it arrives with the
+# registers around it. The short wire to the pins is wide.
 create_ndr -name macro_clock -width {M5 0.12 M7 0.16}
 set ndr [$block findNonDefaultRule macro_clock]
 set leaves {}
@@ -99,12 +100,20 @@ dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
     set net_name [lindex $pins 0 1]
     set pin_x 0
+    set pin_y 0
     foreach pin $pins {
         set pin_box [[$inst findITerm [lindex $pin 0]] getBBox]
         incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     }
     set mouth_x [expr {$pin_x / [llength $pins]}]
-    set mouth_y [expr {[[$inst getBBox] yMin] - 2 * $dbu}]
+    set pin_y [expr {$pin_y / [llength $pins]}]
+    set macro_box [$inst getBBox]
+    if {$pin_y - [$macro_box yMin] < [$macro_box yMax] - $pin_y} {
+        set mouth_y [expr {[$macro_box yMin] - 2 * $dbu}]
+    } else {
+        set mouth_y [expr {[$macro_box yMax] + 2 * $dbu}]
+    }
     set nearest ""
     set best 1e18
     foreach leaf [dict get $leaves $net_name] {

@@ -116,13 +116,20 @@ set core_top [um [$core yMax]]
 # nearest x that puts them on an M5 track (0.012 + k x 0.048), and to a y on
 # the M4 grid, so that vias land on the pins.
 proc on_track {x orientation width} {
-    set pin [expr {$orientation eq "MY" ? $width - 0.012 : 0.012}]
+    set pin [expr {$orientation in {MY R180} ? $width - 0.012 : 0.012}]
     return [expr {0.012 - $pin + 0.048 * round(($x + $pin - 0.012) / 0.048)}]
 }
 
 # Order table ways, flush with the north edge, bank 0 westmost. Way 0 is
-# mirrored so that its pins face way 1 across the channel.
-set ram_bottom [expr {floor(($core_top - $ram_height) / 0.048) * 0.048}]
+# mirrored so that its pins face way 1 across the channel. Both are turned
+# upside down, so that the clock, address and enable pins, which the LEF
+# puts at the top of the pin edge, sit at the channel mouth beside the
+# logic band: the clock pin is then 0.4 um above the macro's south edge
+# instead of 84 um up the channel (review finding 6, run route-1). The pin
+# centres lie at 0.060 + k x 0.048 from the macro's own south edge; turned
+# over, they land on the M4 tracks (0.012 + k x 0.048) when the macro's
+# south edge is at 0.024 + k x 0.048.
+set ram_bottom [expr {floor(($core_top - $ram_height - 0.024) / 0.048) * 0.048 + 0.024}]
 set row_left [expr {$core_left + ($core_width - $row_width) / 2.0}]
 set channels {}
 foreach inst [$block getInsts] {
@@ -131,12 +138,12 @@ foreach inst [$block getInsts] {
     if {![regexp {g_bank\\?\[(\d+)\\?\]\.u_bank\.u_way(\d)\.u_ram$} $name -> bank way]} {
         error "unexpected way instance $name"
     }
-    set x [on_track [expr {$row_left + $bank * $pair_width}] MY $ram_width]
+    set x [on_track [expr {$row_left + $bank * $pair_width}] R180 $ram_width]
     if {$way == 0} {
-        place_macro -macro_name $name -location [list $x $ram_bottom] -orientation MY
+        place_macro -macro_name $name -location [list $x $ram_bottom] -orientation R180
     } else {
-        set x [on_track [expr {$x + $ram_width + $channel}] R0 $ram_width]
-        place_macro -macro_name $name -location [list $x $ram_bottom] -orientation R0
+        set x [on_track [expr {$x + $ram_width + $channel}] MX $ram_width]
+        place_macro -macro_name $name -location [list $x $ram_bottom] -orientation MX
     }
 }
 
@@ -204,12 +211,12 @@ proc macro_box {name} {
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {fakeram_256x128 fakeregfile_128x64}} continue
-    if {[$inst getOrient] ne "MY"} continue
+    if {[$inst getOrient] ni {MY R180}} continue
     # The facing partner is the nearest macro of the same master to the east
     lassign [macro_box [$inst getName]] left bottom right top
     set partner_left 1e9
     foreach other [$block getInsts] {
-        if {[[$other getMaster] getName] ne $master || [$other getOrient] ne "R0"} continue
+        if {[[$other getMaster] getName] ne $master || [$other getOrient] ni {R0 MX}} continue
         lassign [macro_box [$other getName]] other_left other_bottom
         if {$other_bottom == $bottom && $other_left > $right && $other_left < $partner_left} {
             set partner_left $other_left

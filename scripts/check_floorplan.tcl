@@ -86,7 +86,8 @@ verdict utilization [expr {$utilization >= 52.0 && $utilization <= 62.0}] \
         $utilization $core_area $cell_area $macro_area]
 
 # Order-table ways: a row flush with the north edge, bank 0 westmost, way 0
-# mirrored and way 1 upright around each channel
+# turned (R180, pins east) and way 1 flipped (MX, pins west) around each
+# channel, both with the clock pin at the south end of the pin edge
 set ways {}
 set orientation_faults {}
 set edge_faults {}
@@ -96,7 +97,7 @@ foreach inst [$block getInsts] {
         lappend orientation_faults "[$inst getName] (name)"
         continue
     }
-    set wanted [expr {$way == 0 ? "MY" : "R0"}]
+    set wanted [expr {$way == 0 ? "R180" : "MX"}]
     if {[$inst getOrient] ne $wanted} {
         lappend orientation_faults "bank $bank way $way is [$inst getOrient]"
     }
