@@ -12,6 +12,9 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 BUILD := build/flow
 STACK := build/stack
 THREADS := 8
+# Detailed routing and the routed ECO get more threads; each count is fixed,
+# since a run repeats exactly only at the same count
+ROUTE_THREADS := 12
 export FLOW_HOME
 export STACK_DIR := $(STACK)
 # Layout pictures are drawn without a display
@@ -19,6 +22,7 @@ export QT_QPA_PLATFORM := offscreen
 
 YOSYS := yosys
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
+OPENROAD_ROUTE := openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit
 TCLSH := tclsh
 
 # RTL, from design.json when it names the files
@@ -107,9 +111,11 @@ model:
 	sh model/run.sh
 
 # Clock trees, from the stitched database once the scan stage exists
-.PHONY: cts route finish flow-final
+.PHONY: cts groute route eco finish flow-final
 cts: $(BUILD)/6_cts.odb
+groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 finish: $(BUILD)/8_final.gds
 flow-final: finish
 
@@ -135,21 +141,39 @@ $(BUILD)/5_scan.odb: $(BUILD)/scan.md5
 	@grep "^scan: [0-9]\|^scan: worst" $(BUILD)/5_scan.log
 $(BUILD)/5_scan.v: $(BUILD)/5_scan.odb
 
-# Routing, judged at global route before detailed routing
-ROUTE_INPUTS := flow/route.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/6_cts.odb
-$(BUILD)/route.md5: FORCE $(BUILD)/6_cts.odb
+# Global routing and repair on its parasitics, judged before detailed routing
+GROUTE_INPUTS := flow/groute.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/6_cts.odb
+$(BUILD)/groute.md5: FORCE $(BUILD)/6_cts.odb
+	$(call stamp,$(GROUTE_INPUTS),)
+$(BUILD)/7_groute.odb: $(BUILD)/groute.md5
+	CTS_ODB=$(BUILD)/6_cts.odb GROUTE_ODB=$@ REPORT_DIR=$(BUILD) \
+		$(OPENROAD) flow/groute.tcl > $(BUILD)/7_groute.log 2>&1 || { tail -20 $(BUILD)/7_groute.log; exit 1; }
+	@grep "^route:" $(BUILD)/7_groute.log
+
+# Detailed routing from the guides kept in the global-routed database
+ROUTE_INPUTS := flow/droute.tcl flow/platform.tcl $(BUILD)/7_groute.odb
+$(BUILD)/route.md5: FORCE $(BUILD)/7_groute.odb
 	$(call stamp,$(ROUTE_INPUTS),)
 $(BUILD)/7_route.odb: $(BUILD)/route.md5
-	CTS_ODB=$(BUILD)/6_cts.odb ROUTE_ODB=$@ REPORT_DIR=$(BUILD) \
-		$(OPENROAD) flow/route.tcl > $(BUILD)/7_route.log 2>&1 || { tail -20 $(BUILD)/7_route.log; exit 1; }
+	GROUTE_ODB=$(BUILD)/7_groute.odb ROUTE_ODB=$@ REPORT_DIR=$(BUILD) \
+		$(OPENROAD_ROUTE) flow/droute.tcl > $(BUILD)/7_route.log 2>&1 || { tail -20 $(BUILD)/7_route.log; exit 1; }
 	@grep "^route:" $(BUILD)/7_route.log
 
+# Timing ECO on the routed database, on extracted parasitics
+ECO_INPUTS := flow/eco.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_route.odb
+$(BUILD)/eco.md5: FORCE $(BUILD)/7_route.odb
+	$(call stamp,$(ECO_INPUTS),)
+$(BUILD)/7_eco.odb: $(BUILD)/eco.md5
+	ROUTE_ODB=$(BUILD)/7_route.odb ECO_ODB=$@ REPORT_DIR=$(BUILD) \
+		$(OPENROAD_ROUTE) flow/eco.tcl > $(BUILD)/7_eco.log 2>&1 || { tail -20 $(BUILD)/7_eco.log; exit 1; }
+	@grep "^eco:" $(BUILD)/7_eco.log
+
 # Fill, final database, DEF, netlist and GDS
-FINISH_INPUTS := flow/finish.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_route.odb
-$(BUILD)/finish.md5: FORCE $(BUILD)/7_route.odb
+FINISH_INPUTS := flow/finish.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_eco.odb
+$(BUILD)/finish.md5: FORCE $(BUILD)/7_eco.odb
 	$(call stamp,$(FINISH_INPUTS),)
 $(BUILD)/8_final.gds: $(BUILD)/finish.md5
-	ROUTE_ODB=$(BUILD)/7_route.odb FINAL_ODB=$(BUILD)/8_final.odb REPORT_DIR=$(BUILD) \
+	ROUTE_ODB=$(BUILD)/7_eco.odb FINAL_ODB=$(BUILD)/8_final.odb REPORT_DIR=$(BUILD) \
 		$(OPENROAD) flow/finish.tcl > $(BUILD)/8_final.log 2>&1 || { tail -20 $(BUILD)/8_final.log; exit 1; }
 	@grep "^finish:" $(BUILD)/8_final.log
 	scripts/gds_layers $@
@@ -174,3 +198,9 @@ $(VIEWS)/dcr_engine.lef: $(VIEWS)/inputs.md5
 
 .PHONY: views
 views: $(VIEWS)/dcr_engine.lef
+
+# Whole sign-off: the build to GDS and views, signoff's every check and the
+# project's own checks, summed up in build/signoff/summary.txt
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -1,6 +1,7 @@
-# Routing of dcr_engine on M2 to M7
+# Global routing of dcr_engine on M2 to M7, with repair on its parasitics
 #
-# Environment: CTS_ODB, ROUTE_ODB, FLOW_SDC, REPORT_DIR
+# Environment: CTS_ODB, GROUTE_ODB, FLOW_SDC, REPORT_DIR
+# The database keeps the routing guides for detailed routing (droute.tcl).
 
 source [file dirname [info script]]/platform.tcl
 
@@ -100,26 +101,4 @@ if {[check_antennas -report_file $reports/7_antenna_global.txt]} {
 }
 puts "route: global route and repair [expr {[clock seconds] - $start}] s"
 
-# Detailed route, within the layers set above
-write_db $reports/7_global_route.odb
-detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $reports/7_route_drc.rpt]} {
-    set handle [open $reports/7_route_drc.rpt r]
-    set violations [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-}
-check_antennas -report_file $reports/7_antenna.txt
-
-# Wire length of the signal and clock nets
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { incr wire_length [$wire getLength] }
-}
-puts [format "route: wire length %.0f um" [expr {$wire_length / double([$block getDefUnits])}]]
-puts "route: $violations DRC violations after detailed route"
-puts "route: [expr {[clock seconds] - $start}] s"
-
-write_db $::env(ROUTE_ODB)
+write_db $::env(GROUTE_ODB)
