@@ -32,7 +32,7 @@ verdict() {
 }
 
 function_checks() {
-    signoff run $CONFIG --only lock,design,bench,mutants -j 4 --out build/signoff/ci-function -v > $OUT/function.out 2>&1
+    signoff run $CONFIG --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function -v > $OUT/function.out 2>&1
     verdict $OUT/function.out
 }
 
