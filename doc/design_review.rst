@@ -90,10 +90,12 @@ flow runs keep their records in ``runs/``.
        no cells. An unbuffered M5 leaf from the mouth gives about 130 ps of
        slew against the 60 ps limit, on all 16 ways.
      - high
-     - Each way gets its own buffer at the mouth and a 0.16 um M7 leaf, with
-       the slew checked after the tree is built.
+     - Each way gets its own buffer at the mouth. The M7 leaf could not be
+       forced on one net, and the first tree left 163 to 165 ps at TT (run
+       ``cts-1``), so the ways now stand upside down (R180 and MX) with the
+       clock pin 0.4 um from the mouth buffer.
      - Clock tree run record (slew at every SRAM and register-file clock
-       pin).
+       pin) and sign-off's ``clocks`` check.
    * - 7
      - The core is sized from the first synthesis, whose plain flops have
        about 800 um2 less area than the scan flops. The 2:1 outline then

@@ -451,15 +451,17 @@ gates, one a word or entry.
 
 The SRAM clock pins are taken off the macro tree and hung on the register
 tree, so that the ways and register files are clocked like the registers that
-talk to them. A way's clock pin is on M4 at the top of the macro, 84 um from
-the channel mouth, and the channel has no cells. An unbuffered M5 leaf from
-the mouth gives about 130 ps of slew against the 60 ps limit. Each way
-therefore gets its own buffer at the mouth and a leaf on M7 at 0.16 um, the
-narrowest width in the LEF's width table that passes. Its 84 um are about
-210 ohm and 17 fF, which with the 25 fF pin add about 15 ps of slew to the
-buffer's own. At the minimum width of 0.032 um the leaf would be 1,050 ohm and
-the slew near 80 ps. The slew at every SRAM and register-file clock pin is
-checked in the clock tree run record.
+talk to them. The ways stand upside down (see Macro row), so a way's clock pin
+is on M4 0.4 um above the macro's south edge, at the channel mouth. Each way
+gets its own buffer in the top logic row under its clock pin, fed from the
+input of the nearest leaf buffer, and a short leaf to the pin with a wide
+rule on M5 and M7. A register file's clock pins are at its north end, under
+the mouth gap, so its buffer stands in the rows above it. The first tree,
+with the ways upright and the clock pin 84 um up the channel, gave 163 to
+165 ps of slew at TT and clocked the ways about 150 ps late (runs ``cts-1``
+and ``route-1``); a wide M7 leaf up the channel could not be forced on one
+net with this router. The slew at every SRAM and register-file clock pin is
+checked in the clock tree run record and by sign-off.
 
 The ``clk_ctl`` tree is small (the AXI slave and the control half) and
 would arrive early, so it is balanced to the insertion delay of the ``clk``
@@ -662,3 +664,12 @@ SLVT                   at most 28% of instances, with RVT as the primary
                        flavour, and LVT and SLVT where the timing needs them
 utilization            52% at the start, measured with scan flops and taps
 =====================  ========================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a841575, the last change to ``rtl/`` and
+``design.json`` (``delta_valid`` left ungated by ``rst_n``, run ``place-2``).
+Every layout run from the first full pass on is made from it. After the
+freeze an RTL change needs a reason from a timing or sign-off report, a
+review finding or a failing test, and its commit names that reason.
