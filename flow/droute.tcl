@@ -13,6 +13,8 @@ set start [clock seconds]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc $reports/7_route_drc.rpt -droute_end_iter 64 -verbose 1
+# Written first, so that nothing after the router can lose its work
+write_db $::env(ROUTE_ODB)
 set violations 0
 if {[file exists $reports/7_route_drc.rpt]} {
     set handle [open $reports/7_route_drc.rpt r]
@@ -20,18 +22,8 @@ if {[file exists $reports/7_route_drc.rpt]} {
     close $handle
 }
 check_antennas -report_file $reports/7_antenna.txt
-
-# Wire length of the signal and clock nets
-set wire_length 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { incr wire_length [$wire getLength] }
-}
-puts [format "route: wire length %.0f um" [expr {$wire_length / double([$block getDefUnits])}]]
 puts "route: $violations DRC violations after detailed route"
 puts "route: detailed route [expr {[clock seconds] - $start}] s"
-write_db $::env(ROUTE_ODB)
 if {$violations > 0} {
     error "route: $violations DRC violations left, see 7_route_drc.rpt"
 }
