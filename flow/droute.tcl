@@ -24,6 +24,8 @@ if {[file exists $reports/7_route_drc.rpt]} {
 check_antennas -report_file $reports/7_antenna.txt
 puts "route: $violations DRC violations after detailed route"
 puts "route: detailed route [expr {[clock seconds] - $start}] s"
+# Markers left are not an error here: make would delete the database.
+# Sign-off's routing check fails them, and the report lists each one.
 if {$violations > 0} {
-    error "route: $violations DRC violations left, see 7_route_drc.rpt"
+    puts "route: WARNING $violations DRC markers left, see 7_route_drc.rpt"
 }

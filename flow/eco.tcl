@@ -129,6 +129,8 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout ca
 puts "eco: $violations DRC violations after the ECO route"
 puts "eco: [expr {[clock seconds] - $start}] s"
 write_db $::env(ECO_ODB)
+# Markers left are not an error here: make would delete the database.
+# Sign-off's routing check fails them, and the report lists each one.
 if {$violations > 0} {
-    error "eco: $violations DRC violations left, see 7_eco_drc.rpt"
+    puts "eco: WARNING $violations DRC markers left, see 7_eco_drc.rpt"
 }
