@@ -160,7 +160,7 @@ $(BUILD)/7_route.odb: $(BUILD)/route.md5
 	@grep "^route:" $(BUILD)/7_route.log
 
 # Timing ECO on the routed database, on extracted parasitics
-ECO_INPUTS := flow/eco.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_route.odb
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_route.odb
 $(BUILD)/eco.md5: FORCE $(BUILD)/7_route.odb
 	$(call stamp,$(ECO_INPUTS),)
 $(BUILD)/7_eco.odb: $(BUILD)/eco.md5

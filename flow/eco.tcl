@@ -2,7 +2,8 @@
 #
 # Environment: ROUTE_ODB, ECO_ODB, FLOW_SDC, REPORT_DIR
 #
-# Timing is read on extracted parasitics, at SS for setup and FF for hold.
+# Timing is read on extracted parasitics (extract.tcl, in a session of its
+# own), at SS for setup and FF for hold.
 # Where either misses, the resizer repairs it, only new and resized cells
 # move, the nets whose pins changed or moved lose their wires, and the
 # router routes them again. With nothing to mend, the database is written
@@ -28,9 +29,14 @@ set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set start [clock seconds]
 
-define_process_corner -ext_model_index 0 X
-proc extract {} {
-    extract_parasitics -ext_model_file $::stack_dir/rcx_patterns.rules
+# Extraction runs in a session of its own (extract.tcl), since it drops the
+# router's patches from the database in memory
+set flow_dir [file dirname [file normalize [info script]]]
+proc extract {odb spef} {
+    set ::env(EXTRACT_ODB) $odb
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_init -no_splash -threads 8 -exit $::flow_dir/extract.tcl >& $spef.log
+    read_spef $spef
 }
 
 proc slack {corner side} {
@@ -48,7 +54,7 @@ proc figures {stage} {
     }
 }
 
-extract
+extract $::env(ROUTE_ODB) $reports/7_route.spef
 figures "routed"
 report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold_before.txt
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup_before.txt
@@ -57,80 +63,80 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout ca
 set hold_margin 5.0
 if {[slack SS max] >= 0.0 && [slack FF min] >= $hold_margin && [slack SS min] >= $hold_margin} {
     puts "eco: nothing to mend"
+    file copy -force $::env(ROUTE_ODB) $::env(ECO_ODB)
+} else {
+
+    # Instances and where they stand before the repair
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+
+    global_route -start_incremental
+    if {[slack SS max] < 0.0} {
+        repair_timing -setup -repair_tns 100 -max_utilization 70
+    }
+    if {[slack FF min] < $hold_margin || [slack SS min] < $hold_margin} {
+        # Margins are in the Liberty's unit, ps
+        repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+    }
+
+    # Only new and resized cells move in legalisation
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    check_placement -verbose
+
+    # Nets on any changed, moved or removed instance lose their wires
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set moved 1
+        if {[dict exists $before $name]} {
+            lassign [dict get $before $name] master location orient
+            set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+            dict unset before $name
+        }
+        if {!$moved} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    puts "eco: [llength $changed] new or resized instances, [dict size $before] removed, [dict size $touched] nets to route again"
+    dict for {name net} $touched {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+    global_connect
+    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set violations 0
+    if {[file exists $reports/7_eco_drc.rpt]} {
+        set handle [open $reports/7_eco_drc.rpt r]
+        set violations [regexp -all -line {^violation type} [read $handle]]
+        close $handle
+    }
+
     write_db $::env(ECO_ODB)
-    return
-}
-
-# Instances and where they stand before the repair
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-global_route -start_incremental
-if {[slack SS max] < 0.0} {
-    repair_timing -setup -repair_tns 100 -max_utilization 70
-}
-if {[slack FF min] < $hold_margin || [slack SS min] < $hold_margin} {
-    # Margins are in the Liberty's unit, ps
-    repair_timing -hold -hold_margin $hold_margin -max_utilization 70
-}
-
-# Only new and resized cells move in legalisation
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    extract $::env(ECO_ODB) $reports/7_eco.spef
+    figures "after the ECO"
+    report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold.txt
+    report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup.txt
+    puts "eco: $violations DRC violations after the ECO route"
+    puts "eco: [expr {[clock seconds] - $start}] s"
+    # Markers left are not an error here: make would delete the database.
+    # Sign-off's routing check fails them, and the report lists each one.
+    if {$violations > 0} {
+        puts "eco: WARNING $violations DRC markers left, see 7_eco_drc.rpt"
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-
-# Nets on any changed, moved or removed instance lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set moved 1
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] master location orient
-        set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
-        dict unset before $name
-    }
-    if {!$moved} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-    }
-}
-puts "eco: [llength $changed] new or resized instances, [dict size $before] removed, [dict size $touched] nets to route again"
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-global_connect
-detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations 0
-if {[file exists $reports/7_eco_drc.rpt]} {
-    set handle [open $reports/7_eco_drc.rpt r]
-    set violations [regexp -all -line {^violation type} [read $handle]]
-    close $handle
-}
-
-extract
-figures "after the ECO"
-report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold.txt
-report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup.txt
-puts "eco: $violations DRC violations after the ECO route"
-puts "eco: [expr {[clock seconds] - $start}] s"
-write_db $::env(ECO_ODB)
-# Markers left are not an error here: make would delete the database.
-# Sign-off's routing check fails them, and the report lists each one.
-if {$violations > 0} {
-    puts "eco: WARNING $violations DRC markers left, see 7_eco_drc.rpt"
 }
