@@ -72,7 +72,18 @@ if {[slack SS max] >= 0.0 && [slack FF min] >= $hold_margin && [slack SS min] >=
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
+    # The resizer rebuilds a changed net from its global route, and the
+    # guides kept in a routed database are not whole for every net
+    # (RSZ-0074 on a net of 31 pins). A fresh global route, with the layer
+    # adjustments of groute.tcl, gives it every net; the wires stay, and the
+    # timing of unchanged nets stays on the SPEF.
+    set_global_routing_layer_adjustment M2 0.50
+    set_global_routing_layer_adjustment M3 0.30
+    set_global_routing_layer_adjustment M4 0.25
+    set_global_routing_layer_adjustment M5-M7 0.15
+    global_route -allow_congestion
     global_route -start_incremental
+    read_spef $reports/7_route.spef
     if {[slack SS max] < 0.0} {
         repair_timing -setup -repair_tns 100 -max_utilization 70
     }
