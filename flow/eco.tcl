@@ -4,10 +4,16 @@
 #
 # Timing is read on extracted parasitics (extract.tcl, in a session of its
 # own), at SS for setup and FF for hold.
-# Where either misses, the resizer repairs it, only new and resized cells
-# move, the nets whose pins changed or moved lose their wires, and the
-# router routes them again. With nothing to mend, the database is written
-# unchanged.
+# Setup misses are mended by moving the cells of the failing paths to a
+# faster flavour of the same footprint, which needs no new wire. Hold
+# misses get a chain of buffers in front of the endpoint; only the new
+# buffers move in legalisation, the nets whose pins changed lose their
+# wires, and the router routes them again. With nothing to mend, the
+# routed database is copied unchanged.
+#
+# The resizer is not used here: on the routed database of release-1 its
+# setup repair stopped at its first move (RSZ-0074, the global route of a
+# 31-pin net reached one pin), with or without a fresh global route.
 
 source [file dirname [info script]]/platform.tcl
 
@@ -54,6 +60,54 @@ proc figures {stage} {
     }
 }
 
+# Report lines of the form "... INSTANCE/PIN (MASTER)" and of the form
+# "INSTANCE/PIN (MASTER)  required  arrival  slack (VIOLATED)". Names in the
+# report are unescaped; the database escapes brackets.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+proc split_pin {name} {
+    set slash [string last / $name]
+    return [list [db_name [string range $name 0 [expr {$slash - 1}]]] [string range $name [expr {$slash + 1}] end]]
+}
+proc read_file {path} {
+    set handle [open $path r]
+    set text [read $handle]
+    close $handle
+    return $text
+}
+
+# Instances on the paths that fail setup at SS, one path per endpoint
+proc failing_path_cells {} {
+    set path $::reports/7_eco_setup_paths.txt
+    report_checks -path_delay max -scenes SS -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max 0 -digits 1 > $path
+    set names {}
+    foreach line [split [read_file $path] \n] {
+        if {[regexp {\s(\S+)/(\S+) \((\S+)\)$} $line -> inst pin master]} {
+            lappend names [db_name $inst]
+        }
+    }
+    return $names
+}
+
+# Endpoints short of the hold margin at FF, with their slack in ps
+proc hold_endpoints {margin} {
+    set path $::reports/7_eco_hold_endpoints.txt
+    report_checks -path_delay min -scenes FF -group_path_count 5000 -endpoint_path_count 1 \
+        -slack_max $margin -format end -digits 2 > $path
+    set result {}
+    foreach line [split [read_file $path] \n] {
+        if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival slack]} {
+            if {$slack < $margin} { lappend result $pin $slack }
+        }
+    }
+    return $result
+}
+
+set db [ord::get_db]
+set buffer_cell BUFx2_ASAP7_75t_R
+
 extract $::env(ROUTE_ODB) $reports/7_route.spef
 figures "routed"
 report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold_before.txt
@@ -66,42 +120,77 @@ if {[slack SS max] >= 0.0 && [slack FF min] >= $hold_margin && [slack SS min] >=
     file copy -force $::env(ROUTE_ODB) $::env(ECO_ODB)
 } else {
 
-    # Instances and where they stand before the repair
+    # Setup: cells on the failing paths move to a faster flavour of the
+    # same footprint, which keeps every pin and wire where it is
+    set rounds 0
+    while {[slack SS max] < 0.0 && $rounds < 8} {
+        incr rounds
+        set swaps 0
+        foreach name [lsort -unique [failing_path_cells]] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            set master [[$inst getMaster] getName]
+            if {[regexp {^(SDF|DFF|ICG|DLL|TAP)} $master]} continue
+            set faster ""
+            if {[string match *_ASAP7_75t_R $master]} {
+                set faster [string range $master 0 end-1]L
+            } elseif {[string match *_ASAP7_75t_L $master]} {
+                set faster [string range $master 0 end-1]SL
+            }
+            if {$faster eq "" || [$::db findMaster $faster] eq "NULL"} continue
+            $inst swapMaster [$::db findMaster $faster]
+            incr swaps
+        }
+        puts [format "eco: setup round %d, %d cells to a faster flavour, SS setup %.1f ps" $rounds $swaps [slack SS max]]
+        if {$swaps == 0} break
+    }
+
+    # Instances and where they stand before the hold buffers
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
 
-    # The resizer rebuilds a changed net from its global route, and the
-    # guides kept in a routed database are not whole for every net
-    # (RSZ-0074 on a net of 31 pins). A fresh global route, with the layer
-    # adjustments of groute.tcl, gives it every net; the wires stay, and the
-    # timing of unchanged nets stays on the SPEF.
-    set_global_routing_layer_adjustment M2 0.50
-    set_global_routing_layer_adjustment M3 0.30
-    set_global_routing_layer_adjustment M4 0.25
-    set_global_routing_layer_adjustment M5-M7 0.15
-    global_route -allow_congestion
+    # Hold: a chain of buffers in front of each endpoint short of the
+    # margin at FF, about 10 ps a buffer, placed at the endpoint
     global_route -start_incremental
-    read_spef $reports/7_route.spef
-    if {[slack SS max] < 0.0} {
-        repair_timing -setup -repair_tns 100 -max_utilization 70
+    set added 0
+    set endpoints 0
+    foreach {pin_name pin_slack} [hold_endpoints $hold_margin] {
+        lassign [split_pin $pin_name] inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { puts "eco: WARNING no instance $inst_name"; continue }
+        set iterm [$inst findITerm $term_name]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        incr endpoints
+        set count [expr {int(ceil(($hold_margin - $pin_slack) / 10.0))}]
+        lassign [$inst getLocation] x y
+        for {set k 0} {$k < $count} {incr k} {
+            set buffer [odb::dbInst_create $block [$::db findMaster $::buffer_cell] eco_hold_$added]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set new_net [odb::dbNet_create $block eco_hold_net_$added]
+            $iterm disconnect
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $new_net
+            $iterm connect $new_net
+            set net $new_net
+            incr added
+        }
     }
-    if {[slack FF min] < $hold_margin || [slack SS min] < $hold_margin} {
-        # Margins are in the Liberty's unit, ps
-        repair_timing -hold -hold_margin $hold_margin -max_utilization 70
-    }
-
-    # Only new and resized cells move in legalisation
+    puts "eco: $added hold buffers at $endpoints endpoints"
     set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        if {![dict exists $before $name]} {
             lappend changed $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
         }
     }
+
+    # Only the new buffers move in legalisation
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
