@@ -5,8 +5,9 @@
 # Timing is read on extracted parasitics (extract.tcl, in a session of its
 # own), at SS for setup and FF for hold.
 # Setup misses are mended by moving the cells of the failing paths to a
-# faster flavour of the same footprint, which needs no new wire. Hold
-# misses get a chain of buffers in front of the endpoint; only the new
+# faster flavour of the same footprint, which needs no new wire. With
+# ECO_HOLD=1, hold misses get a chain of buffers in front of the endpoint
+# (off in the flow: see the step below); only the new
 # buffers move in legalisation, the nets whose pins changed lose their
 # wires, and the router routes them again. With nothing to mend, the
 # routed database is copied unchanged.
@@ -145,98 +146,128 @@ if {[slack SS max] >= 0.0 && [slack FF min] >= $hold_margin && [slack SS min] >=
         if {$swaps == 0} break
     }
 
-    # Instances and where they stand before the hold buffers
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-
-    # Hold: a chain of buffers in front of each endpoint short of the
-    # margin at FF, about 10 ps a buffer, placed at the endpoint
-    global_route -start_incremental
-    set added 0
-    set endpoints 0
-    foreach {pin_name pin_slack} [hold_endpoints $hold_margin] {
-        lassign [split_pin $pin_name] inst_name term_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} { puts "eco: WARNING no instance $inst_name"; continue }
-        set iterm [$inst findITerm $term_name]
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        incr endpoints
-        set count [expr {int(ceil(($hold_margin - $pin_slack) / 10.0))}]
-        lassign [$inst getLocation] x y
-        for {set k 0} {$k < $count} {incr k} {
-            set buffer [odb::dbInst_create $block [$::db findMaster $::buffer_cell] eco_hold_$added]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set new_net [odb::dbNet_create $block eco_hold_net_$added]
-            $iterm disconnect
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $new_net
-            $iterm connect $new_net
-            set net $new_net
-            incr added
+    # Hold buffers need new wires. On release-1 the router then stopped at
+    # DRT-1231 (no access point) on untouched pins beside the new buffers,
+    # so the step stays off in the flow until it routes clean
+    # (ECO_HOLD=1 turns it on); the hold misses stand in signoff/pending.
+    set hold_buffers [expr {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) eq "1"}]
+    if {!$hold_buffers} {
+        puts [format "eco: hold buffers off; FF hold %.1f ps is left as it is" [slack FF min]]
+        write_db $::env(ECO_ODB)
+        figures "after the ECO"
+        report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold.txt
+        report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup.txt
+        puts "eco: [expr {[clock seconds] - $start}] s"
+    } else {
+        # Instances and where they stand before the hold buffers
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
         }
-    }
-    puts "eco: $added hold buffers at $endpoints endpoints"
-    set changed {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            lappend changed $inst
-        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
 
-    # Only the new buffers move in legalisation
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-    }
-    check_placement -verbose
-
-    # Nets on any changed, moved or removed instance lose their wires
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set moved 1
-        if {[dict exists $before $name]} {
-            lassign [dict get $before $name] master location orient
-            set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
-            dict unset before $name
-        }
-        if {!$moved} continue
-        foreach iterm [$inst getITerms] {
+        # Hold: a chain of buffers in front of each endpoint short of the
+        # margin at FF, about 10 ps a buffer, placed at the endpoint
+        global_route -start_incremental
+        set added 0
+        set endpoints 0
+        foreach {pin_name pin_slack} [hold_endpoints $hold_margin] {
+            lassign [split_pin $pin_name] inst_name term_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { puts "eco: WARNING no instance $inst_name"; continue }
+            set iterm [$inst findITerm $term_name]
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            incr endpoints
+            set count [expr {int(ceil(($hold_margin - $pin_slack) / 10.0))}]
+            lassign [$inst getLocation] x y
+            for {set k 0} {$k < $count} {incr k} {
+                set buffer [odb::dbInst_create $block [$::db findMaster $::buffer_cell] eco_hold_$added]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set new_net [odb::dbNet_create $block eco_hold_net_$added]
+                $iterm disconnect
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $new_net
+                $iterm connect $new_net
+                set net $new_net
+                incr added
+            }
         }
-    }
-    puts "eco: [llength $changed] new or resized instances, [dict size $before] removed, [dict size $touched] nets to route again"
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
-    global_connect
-    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set violations 0
-    if {[file exists $reports/7_eco_drc.rpt]} {
-        set handle [open $reports/7_eco_drc.rpt r]
-        set violations [regexp -all -line {^violation type} [read $handle]]
-        close $handle
-    }
+        puts "eco: $added hold buffers at $endpoints endpoints"
+        set changed {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {![dict exists $before $name]} {
+                lappend changed $inst
+            } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        }
 
-    write_db $::env(ECO_ODB)
-    extract $::env(ECO_ODB) $reports/7_eco.spef
-    figures "after the ECO"
-    report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold.txt
-    report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup.txt
-    puts "eco: $violations DRC violations after the ECO route"
-    puts "eco: [expr {[clock seconds] - $start}] s"
-    # Markers left are not an error here: make would delete the database.
-    # Sign-off's routing check fails them, and the report lists each one.
-    if {$violations > 0} {
-        puts "eco: WARNING $violations DRC markers left, see 7_eco_drc.rpt"
+        # Only the new buffers move in legalisation
+        detailed_placement
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+        }
+        check_placement -verbose
+
+        # Nets on any changed, moved or removed instance lose their wires
+        set touched {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            set moved 1
+            if {[dict exists $before $name]} {
+                lassign [dict get $before $name] master location orient
+                set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+                dict unset before $name
+            }
+            if {!$moved} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+            }
+        }
+        # Cells beside a new buffer lose their wires too: the router found no
+        # access point on untouched pins next to the new buffers (DRT-1231)
+        set near [expr {2 * [$block getDefUnits]}]
+        foreach buffer $changed {
+            set box [$buffer getBBox]
+            foreach inst [$block getInsts] {
+                set other [$inst getBBox]
+                if {[$other xMax] < [$box xMin] - $near || [$other xMin] > [$box xMax] + $near} continue
+                if {[$other yMax] < [$box yMin] - $near || [$other yMin] > [$box yMax] + $near} continue
+                if {[[$inst getMaster] isBlock]} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+                }
+            }
+        }
+        puts "eco: [llength $changed] new or resized instances, [dict size $before] removed, [dict size $touched] nets to route again"
+        dict for {name net} $touched {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+        global_connect
+        detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        set violations 0
+        if {[file exists $reports/7_eco_drc.rpt]} {
+            set handle [open $reports/7_eco_drc.rpt r]
+            set violations [regexp -all -line {^violation type} [read $handle]]
+            close $handle
+        }
+
+        write_db $::env(ECO_ODB)
+        extract $::env(ECO_ODB) $reports/7_eco.spef
+        figures "after the ECO"
+        report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold.txt
+        report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup.txt
+        puts "eco: $violations DRC violations after the ECO route"
+        puts "eco: [expr {[clock seconds] - $start}] s"
+        # Markers left are not an error here: make would delete the database.
+        # Sign-off's routing check fails them, and the report lists each one.
+        if {$violations > 0} {
+            puts "eco: WARNING $violations DRC markers left, see 7_eco_drc.rpt"
+        }
     }
 }
