@@ -169,7 +169,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco.md5
 	@grep "^eco:" $(BUILD)/7_eco.log
 
 # Fill, final database, DEF, netlist and GDS
-FINISH_INPUTS := flow/finish.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_eco.odb
+FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_eco.odb
 $(BUILD)/finish.md5: FORCE $(BUILD)/7_eco.odb
 	$(call stamp,$(FINISH_INPUTS),)
 $(BUILD)/8_final.gds: $(BUILD)/finish.md5

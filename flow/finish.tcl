@@ -42,8 +42,14 @@ write_verilog -remove_cells [list {*}$fillers TAPCELL_ASAP7_75t_R] $final.v
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $stack_dir/rcx_patterns.rules
+# Extracted in a session of its own (extract.tcl) and read for every
+# corner: extract_parasitics here with three corners loaded left data nets
+# without parasitics at SS and FF (run release-1: SS hold -91.0 ps against
+# +9.9 ps on the ECO stage's SPEF of the same wires)
+set ::env(EXTRACT_ODB) $final_odb
+set ::env(EXTRACT_SPEF) $final.spef
+exec openroad -no_init -no_splash -threads 8 -exit [file dirname [file normalize [info script]]]/extract.tcl >& $final.spef.log
+read_spef $final.spef
 foreach corner {SS FF} {
     set scene [sta::find_scene $corner]
     foreach side {max min} {
