@@ -5,7 +5,8 @@
 # Timing is read on extracted parasitics (extract.tcl, in a session of its
 # own), at SS for setup and FF for hold.
 # Setup misses are mended by moving the cells of the failing paths to a
-# faster flavour of the same footprint, which needs no new wire. With
+# faster flavour of the same footprint, which needs no new wire, and slew
+# misses by moving the drivers of their nets the same way. With
 # ECO_HOLD=1, hold misses get a chain of buffers in front of the endpoint
 # (off in the flow: see the step below); only the new
 # buffers move in legalisation, the nets whose pins changed lose their
@@ -109,6 +110,32 @@ proc hold_endpoints {margin} {
 set db [ord::get_db]
 set buffer_cell BUFx2_ASAP7_75t_R
 
+# The next faster flavour of the same footprint, or "" for none
+proc faster_master {master} {
+    if {[regexp {^(SDF|DFF|ICG|DLL|TAP)} $master]} { return "" }
+    set faster ""
+    if {[string match *_ASAP7_75t_R $master]} {
+        set faster [string range $master 0 end-1]L
+    } elseif {[string match *_ASAP7_75t_L $master]} {
+        set faster [string range $master 0 end-1]SL
+    }
+    if {$faster eq "" || [$::db findMaster $faster] eq "NULL"} { return "" }
+    return $faster
+}
+
+# Pins over their slew limit, from the checker's violator list
+proc slew_violators {} {
+    set path $::reports/7_eco_slew.txt
+    report_check_types -max_slew -violators > $path
+    set pins {}
+    foreach line [split [read_file $path] \n] {
+        if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
 extract $::env(ROUTE_ODB) $reports/7_route.spef
 figures "routed"
 report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold_before.txt
@@ -116,7 +143,9 @@ report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout ca
 
 # Hold is mended with a margin for the flat sign-off, setup to zero
 set hold_margin 5.0
-if {[slack SS max] >= 0.0 && [slack FF min] >= $hold_margin && [slack SS min] >= $hold_margin} {
+set slew_pins [slew_violators]
+puts "eco: [llength $slew_pins] pins over their slew limit"
+if {[slack SS max] >= 0.0 && [slack FF min] >= $hold_margin && [slack SS min] >= $hold_margin && [llength $slew_pins] == 0} {
     puts "eco: nothing to mend"
     file copy -force $::env(ROUTE_ODB) $::env(ECO_ODB)
 } else {
@@ -130,19 +159,41 @@ if {[slack SS max] >= 0.0 && [slack FF min] >= $hold_margin && [slack SS min] >=
         foreach name [lsort -unique [failing_path_cells]] {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} continue
-            set master [[$inst getMaster] getName]
-            if {[regexp {^(SDF|DFF|ICG|DLL|TAP)} $master]} continue
-            set faster ""
-            if {[string match *_ASAP7_75t_R $master]} {
-                set faster [string range $master 0 end-1]L
-            } elseif {[string match *_ASAP7_75t_L $master]} {
-                set faster [string range $master 0 end-1]SL
-            }
-            if {$faster eq "" || [$::db findMaster $faster] eq "NULL"} continue
+            set faster [faster_master [[$inst getMaster] getName]]
+            if {$faster eq ""} continue
             $inst swapMaster [$::db findMaster $faster]
             incr swaps
         }
         puts [format "eco: setup round %d, %d cells to a faster flavour, SS setup %.1f ps" $rounds $swaps [slack SS max]]
+        if {$swaps == 0} break
+    }
+
+    # Slew: the driver of each net with a pin over its limit moves to a
+    # faster flavour, whose stronger output keeps its footprint and wires
+    for {set round 1} {$round <= 2 && [llength $slew_pins] > 0} {incr round} {
+        set swaps 0
+        set drivers {}
+        foreach pin_name $slew_pins {
+            lassign [split_pin $pin_name] inst_name term_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} continue
+            set net [[$inst findITerm $term_name] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+            }
+        }
+        dict for {name driver} $drivers {
+            set faster [faster_master [[$driver getMaster] getName]]
+            if {$faster eq ""} {
+                puts "eco: no faster flavour for $name ([[$driver getMaster] getName])"
+                continue
+            }
+            $driver swapMaster [$::db findMaster $faster]
+            incr swaps
+        }
+        set slew_pins [slew_violators]
+        puts "eco: slew round $round, $swaps drivers to a faster flavour, [llength $slew_pins] pins over their limit"
         if {$swaps == 0} break
     }
 

@@ -2,6 +2,10 @@ include = "signoff/dcr_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_ctl is the edge-aligned divide-by-two of the chip clock (the
+# specification, Clocks), so the two keep a fixed phase
+related_clocks = [["clk", "clk_ctl"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/8_final.odb"
@@ -117,3 +121,23 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 what = "latch"
 names = ["scan_lockup*"]
 reason = "scan lockup latches between the clk and clk_ctl flops of six chains"
+
+# Inputs that the specification leaves unread (Interface, Record formats:
+# fields not listed are ignored on input; Registers: every access is 32 bits
+# wide at a byte address, and PARK_AGE, the only writable register, holds
+# bits 15:0, so write data bits 31:16 and their strobes are not read)
+[[allow]]
+what = "unread_input"
+names = [
+  "order_data[100]", "order_data[101]", "order_data[102]", "order_data[103]", "order_data[104]", "order_data[105]", "order_data[106]", "order_data[107]", "order_data[108]", "order_data[109]", "order_data[110]", "order_data[111]", "order_data[112]", "order_data[113]", "order_data[114]", "order_data[115]", "order_data[116]", "order_data[117]", "order_data[118]", "order_data[119]", "order_data[120]", "order_data[121]", "order_data[122]", "order_data[123]", "order_data[124]", "order_data[125]", "order_data[126]", "order_data[127]",
+  "report_data[110]", "report_data[111]", "report_data[112]", "report_data[113]", "report_data[114]", "report_data[115]", "report_data[116]", "report_data[117]", "report_data[118]", "report_data[119]", "report_data[120]", "report_data[121]", "report_data[122]", "report_data[123]", "report_data[124]", "report_data[125]", "report_data[126]", "report_data[127]",
+  "axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+  "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]", "axi_wstrb[3]",
+]
+reason = "order_data 127:100 and report_data 127:110 are unlisted fields, ignored on input; AXI addresses are word-aligned; PARK_AGE takes bits 15:0 only"
+
+# AXI responses are OKAY (00) or SLVERR (10) only (Interface, Registers)
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR, never EXOKAY or DECERR, so bit 0 of each response is 0"
