@@ -18,6 +18,9 @@ place-3           a841575  place  +1.6      0.0       n/m    n/m       n/m     6
 cts-1             a841575  cts    +1.6      0.0       +2.2   n/m       n/m     81,006  n/m
 groute-1          a841575  grt    -62.9     -8,009.8  -36.3  0         n/m     81,006  n/m
 route-1           a841575  grt    -1.3      -1.6      -33.2  0         20,186  n/m     n/m
+place-4           a841575  place  +0.1      0.0       n/m    n/m       n/m     64,423  9,550
+cts-2             a841575  cts    -0.4      -0.4      +5.8   n/m       n/m     77,639  n/m
+groute-2          a841575  grt    -4.8      -10.4     -27.7  0         n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -29,3 +32,8 @@ its repair. Records: ``place-1.rst``, ``place-2.rst``,
 ``floorplan-narrow.rst``, ``place-3.rst``, ``cts-1.rst``, ``groute-1.rst``,
 ``route-1.rst`` (global route and setup repair; detailed routing stopped
 after its first pass, whose 20,186 markers are the DRC column).
+
+From place-4 on, the rows are stages of the release run ``release-1``: a
+clean clone of f93b9ac with ``make signoff``, the order-table ways turned
+upside down (``cts-2.rst``, ``groute-2.rst``, ``release-1.rst``). Its
+groute-2 row is after the stage's repair.
