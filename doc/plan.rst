@@ -532,7 +532,18 @@ reach, the same sum is about 27 mV, over the 21 mV limit. A grid with M6 at
 half the pitch and wider M6 and M7 straps (0.544 um) would bring the dense
 spots to about 11 to 13 mV, at the cost of about 12% of the M6 tracks in the
 logic band. Which one is needed is decided by sign-off's IR analysis with the
-workload's power, which has not been run yet.
+workload's power.
+
+Sign-off's analysis of the first full pass (run ``release-1``, 144.2 mW at
+TT on the workload, fed at the 19 M7 pin shapes of each rail) found 23.1%
+on VDD and 22.7% on VSS, far over the 3% limit. The peak is at the supply
+nodes of the four exposure register files (121 to 161 mV); the standard
+cells see 5.9 mV at the median, 10.7 mV at the 90th percentile and 58.4 mV
+at worst, beside the register files, and the order-table ways 15 to 28 mV.
+The mesh over most of the logic band is near its estimate. Why the
+register files' nodes drop so far (their 2.6 mA each would need about 60
+ohm) is not analysed yet; that, and the ways' 25 mV, are the grid's open
+work.
 
 Floorplan
 ---------

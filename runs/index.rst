@@ -21,6 +21,8 @@ route-1           a841575  grt    -1.3      -1.6      -33.2  0         20,186  n
 place-4           a841575  place  +0.1      0.0       n/m    n/m       n/m     64,423  9,550
 cts-2             a841575  cts    -0.4      -0.4      +5.8   n/m       n/m     77,639  n/m
 groute-2          a841575  grt    -4.8      -10.4     -27.7  0         n/m     n/m     n/m
+route-2           a841575  route  -22.7     -132.2    -25.9  0         0       n/m     n/m
+release-1         a841575  final  +6.8      0.0       -26.6  0         0       77,738  10,867
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -36,4 +38,6 @@ after its first pass, whose 20,186 markers are the DRC column).
 From place-4 on, the rows are stages of the release run ``release-1``: a
 clean clone of f93b9ac with ``make signoff``, the order-table ways turned
 upside down (``cts-2.rst``, ``groute-2.rst``, ``release-1.rst``). Its
-groute-2 row is after the stage's repair.
+groute-2 row is after the stage's repair; route-2 is the routed database
+on extracted parasitics before the ECO, and the release-1 row is
+sign-off's own figures on the final database (hold at FF).

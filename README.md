@@ -4,53 +4,57 @@ The drop-copy reconciliation engine keeps each account's reserved and filled not
 
 The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 to M7) at 900 MHz, with 20 SRAM macros.
 
-![Placed block](runs/placed.png)
+![Routed block, before fill (run release-1)](runs/routed.png)
 
 ## Status
 
-The block is not signed off. The RTL, the specification, the protocol models, the testbench, the flow through placement and the scan chains are complete, and placement meets 1.111 ns at the slow corner with ideal clocks. The clock trees are built and global routing has no overflow, but detailed routing, GDS and a whole `signoff run` are still open, and `signoff/pending` lists the project's own open items; no whole `signoff run` has been made yet.
+The block is not signed off. The first full pass (run `release-1`, `runs/release-1.rst`) took it from a clean clone through synthesis, placement, scan, clock trees, routing, a timing ECO, fill and GDS to the hand-off views and two whole `signoff run`s. The layout routes clean (0 router markers, DRC and LVS pass), setup is met at every corner in both modes (+6.8 ps at SS), and clocks, power, equivalence with the synthesised netlist, gate-level simulation and the own checks pass. Open, each in `signoff/pending` with its figure: hold at TT and FF (-26.6 ps, 67 endpoints, mostly shift links between flops clocked up to 74 ps apart), static IR drop (23% at the exposure register files' supply nodes, the grid needs rework), the `rtl` check's register matching (all outputs proved equal, 4,267 register next states unmatched) and the record file. The RTL is frozen at a841575.
+
+Figures below come from run `release-1`: the build at commits f93b9ac to 20a28f5 (first sign-off run) and f282a8d (ECO slew step, second sign-off run), RTL a841575. The second sign-off run's verdict is in `runs/release-1.rst`.
 
 | item | state | evidence |
 |---|---|---|
 | specification, interface, review table | written | `doc/plan.rst`, `doc/interface.rst`, `doc/design_review.rst` |
-| Murphi models | pass, under five minutes each | `make model`: messages 1,752,402 states in 84 s, pipeline 796,924 states in 106 s, and the pipeline with one history entry fewer fails as it must (`doc/model.rst`) |
-| testbench, 11 runs | all pass on the RTL | `signoff run ... --only lock,design,bench` at 20eeec4 |
-| mutants | 93.3% of 30, 90% of 20 in control logic | sign-off's draw at 5b7b076; survivors in `doc/verification.rst` |
-| coverage | 100% of lines and branches | sign-off at 5b7b076; joins CI at RTL freeze |
-| flow through placement | WNS +1.6 ps, TNS 0 | run `place-3` at a841575 (`runs/place-3.rst`) |
-| scan chains | 16 chains stitched by location | `make scan`; the shift simulation passes every chain |
-| own checks | scan shift, four-state reset, SLVT share, GDS layers, floorplan | each runs in CI and is seen to fail on its bad input in `tests/cases/` |
-| clock trees | built; SS setup +1.6 ps and FF hold +2.2 ps after repair, 6,092 hold buffers | run `cts-1` |
-| global route | no overflow, 883,343 um, SS setup -1.3 ps after repair, FF hold -33.2 ps | runs `groute-1`, `route-1` |
-| detailed routing, GDS, hand-off views, sign-off | open: detailed routing stopped after its first pass (20,186 markers); `make views` and the final stage are written but have not run on a routed database | `runs/route-1.rst` |
+| Murphi models | pass, under five minutes each | `make model` (`doc/model.rst`) |
+| testbench, 11 runs | all pass on the RTL, the synthesised and the final netlist | sign-off `bench` and `gatesim`, release-1 |
+| mutants | 96.7% of 30, 95% of 20 in control logic | sign-off, release-1; survivors in `doc/verification.rst` |
+| coverage | 99.7% of lines, 99.6% of branches | sign-off `coverage`, release-1; in CI since f93b9ac |
+| RTL freeze | at a841575 | `doc/plan.rst`, RTL freeze |
+| placement, scan, clock trees | WNS +0.1 ps placed; 16 chains; SRAM clock slew 41.6 ps at TT | runs `place-4`, `cts-2` |
+| routing | 0 markers, 825,503 um, nothing above M7 | sign-off `routing`, release-1 |
+| timing ECO on the routed database | flavour swaps only; hold buffers stop the router (DRT-1231) | `runs/release-1.rst` |
+| GDS and hand-off views | GDS, LEF with M7 supply pins, Liberty SS/TT/FF (one corner a session), SPEF, netlist, SDCs, stack script | `make views`, release-1 |
+| whole sign-off | first run FAIL (7 checks), mended or listed; second run in `runs/release-1.rst` | `make signoff`, release-1 |
+| own checks on the final database | floorplan, scan shift through every chain, four-state, SLVT share, GDS layers: all pass | `build/signoff/summary.txt`, release-1 |
 
 ## Targets
 
-Figures are from the runs named in `runs/`; timing at placement has ideal clocks and estimated wires, and the figures come from the RTL at a841575 and the scripts up to 08a2c5f.
-
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | WNS +1.6 ps, TNS 0 (placed) | `place-3` |
-| hold at SS and FF | 0 ps | +2.2 ps at FF after the tree; -33.2 ps at the SRAM data inputs on global-route parasitics | `cts-1`, `route-1`, open |
-| control clock | 2,222 ps, synchronous | timed with `clk` in one group | `constraints/func.sdc` |
-| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | in the SDC, sign-off's `sdc` check passes in both modes | early check at 20eeec4 |
-| modes | `func` and `shift` at 200 MHz | both SDCs pass the early check | early check at 20eeec4 |
-| full scan, 16 balanced chains | 16 chains within one flop | 16 chains of 738 to 739 flops, six with a lockup latch; `scripts/scan_shift` passes every chain of the stitched netlist (19 passed, 0 failed) | `make scan` on `place-3`, in CI |
-| clock gating | long-lived enabled registers | 53 clock gates | `place-3` |
-| SLVT share | at most 28% of instances | 18.2% (`scripts/slvt_share`) | `place-3`, in CI |
-| no unknown control output after reset | none | every control output known for 400 cycles (`scripts/four_state`, Icarus) | in CI |
-| starting utilization | 52% | 52.0% (53.0% after placement) | `place-3` |
-| static IR drop | at most 3% per rail | 1.9% estimated in `flow/pdn.tcl`, not analysed | open |
-| record-to-output latency | at most 12 cycles | 11 cycles | bench workload at 20eeec4 |
-| throughput | 1,000 records per 1,000 cycles | 1,000 | bench workload at 20eeec4 |
-| no shapes on M8, M9 or their vias | none | the stack has no such layers; no GDS yet | floorplan check |
-| placed cells | about 48,000 | 64,983 with 3,402 taps (`PARK_ENTRIES` 8, the size nearest the plan) | `place-3` |
+| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +6.8 ps (func SS); +67.8 ps at TT, +91.4 ps at FF | sign-off, release-1 |
+| hold, every corner, both modes | 0 ps | +9.9 ps at SS; -11.9 ps at TT (1 endpoint), -26.6 ps at FF (67 endpoints): open | sign-off, release-1 |
+| control clock | 2,222 ps, edge-aligned with `clk` | mean arrival 420 ps against 425 ps for `clk` at SS, 294 against 317 at TT, 222 against 256 at FF | sign-off `clocks`, release-1 |
+| clock-pin slew | 60 ps at TT | 38.9 ps | sign-off `clocks`, release-1 |
+| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 39.6 ps of the mean (55.6 allowed) | sign-off `sdc`, `clocks`, release-1 |
+| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +2.2 ns | sign-off, release-1 |
+| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 7 lockup latches; `scripts/scan_shift` passes every chain of the final netlist | release-1 |
+| SLVT share | at most 28% of instances | 15.4% (11,970 of 77,738; `scripts/slvt_share` on the final database) | release-1 |
+| no unknown control output after reset | none | passes (`scripts/four_state`) | release-1 |
+| starting utilization | 52% | 52.0% at the floorplan; 54.9% final (cells and macros over the core) | release-1 |
+| static IR drop | at most 3% per rail | 23.1% on VDD, 22.7% on VSS at the register files; cells 58 mV worst, 5.9 mV median: open | sign-off `ir`, release-1 |
+| power | (measured) | 144.2 mW at TT on the workload, 117.4 mW of it in the macros | sign-off `power`, release-1 |
+| record-to-output latency | at most 12 cycles | 11 cycles | sign-off `goals`, release-1 |
+| throughput | 1,000 records per 1,000 cycles | 1,000 | sign-off `goals`, release-1 |
+| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS); sign-off `routing` top layer M7 | release-1 |
+| placed cells | about 48,000 | 77,738 final (64,423 at placement; 10,301 hold buffers at the tree): open | sign-off `placement`, release-1 |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them: sign-off's lock, design, bench and mutant checks; the flow through placement; sign-off's early constraint check on the placed database; the floorplan check, and the same check on a spoiled database, which must fail |
+| `make ci` | the landing checks, as `.ci/run` calls them: sign-off's lock, design, bench, coverage and mutant checks; the flow through placement and scan; sign-off's early constraint check on the placed database; the floorplan, SLVT, four-state, GDS-layer and scan-shift checks, each also on a spoiled input, which must fail |
+| `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees, global and detailed routing, the routed ECO, fill and GDS), `signoff run` with every check, and the own checks on the final database; summary in `build/signoff/summary.txt` |
+| `make finish`, `make views` | the build to GDS, and the hand-off views in `build/views/` |
 | `make flow-place` | stack script, synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make model` | the two Murphi models with rumur (outside CI) |
 
