@@ -260,3 +260,20 @@ replayed, and the specification leaves the order between replays free, so no
 check at the ports can tell the two apart. Both stay listed survivors. Earlier survivors (the lowest-sequence expiry pick, a
 write response held against a slow ``bready``, a parked report that a search
 had found) each got a directed check.
+
+Coverage and gate-level runs
+----------------------------
+
+Sign-off's coverage check runs in CI since f93b9ac. At the frozen RTL
+(a841575) the eleven runs reach 99.7% of lines (777 of 779) and 99.6% of
+branches (277 of 278); the lines and branch not reached are at
+``rtl/dcr_park.sv`` 206 and 207 (run ``release-1``).
+
+In run ``release-1`` every bench run passed on the synthesised and on the
+final netlist, from three random starts and from all ones (sign-off's
+``gatesim``, 22 of 22), and the final netlist was proved equal to the
+synthesised one (``equiv``). Sign-off's ``rtl`` check, which matches the final
+netlist to the RTL, proved all 172 outputs equal but did not match 4,267
+register next states nor the ways' ``ce_in``; 367 RTL registers have no
+partner in the netlist. That miss is listed in ``signoff/pending`` and is not
+analysed yet.
