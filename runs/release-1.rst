@@ -55,8 +55,11 @@ ECO attempts on the routed database
    (``buffer_entry[288]/SE``, ``g_word[5].data[65]/D``).
 4. Flavour swaps only (the flow as landed): no new wire. The hold buffers
    stay off (``ECO_HOLD=1`` turns them on, with the wires of every cell
-   within 2 um of a new buffer cleared too); a trial of that runs apart and
-   is not part of this result.
+   within 2 um of a new buffer cleared too). A trial of that on 6 threads,
+   apart from the release, cleared the wires of 15,963 nets; its router went
+   from 14,851 markers after the first pass to 1,195 after the second and
+   was then stopped, for time, to free the cores for sign-off. It is not
+   part of this result.
 
 The final stage's own timing figures in this run (SS hold -91.0 ps, SS
 setup +51.7 ps) were wrong: ``extract_parasitics`` in a session with three
@@ -133,3 +136,28 @@ files' own supply nodes 121 to 161 mV. The grid's M5 straps over the
 register files do not carry their current; the cause is not analysed yet.
 
 The routed layout is ``routed.png`` (before fill).
+
+Sign-off, second run (f282a8d)
+------------------------------
+
+``make signoff`` again, in the copy of the clone's build, after the ECO's
+slew step and the configuration's [[allow]] entries and related clocks:
+the ECO, final stage and views ran again, then ``signoff run``.
+
+24 checks passed, ``structure``, ``crossings`` and ``electrical`` among
+them (worst slew 303 ps at SS against 320), and the figures of the first run
+stayed: setup +6.8 ps, hold -26.6 ps at FF, IR 23.1%, 77,738 placed cells,
+144.2 mW. DRC ran the deck's 258 rules on the drawn part (the SRAMs are
+black boxes taken as their LEF pins) and found nothing; the GDS has every
+wire, via, pin and cell of the database. Failed: ``slack`` (hold), ``ir``,
+``rtl``, and ``record`` (an error: no ``runs/signoff.csv`` yet). The verdict
+was SIGNOFF FAIL, not OPEN, although ``signoff/pending`` listed all four by
+the time the run ended: the rows were committed and pulled into the clone
+while the run was going, after it had started with the earlier list. Which
+list a run reads, and whether an error can stand as pending, is not
+settled by this run.
+
+The project's own checks on the final database all passed: floorplan (11
+of 11, utilization 54.9%), scan shift through every chain of the final
+netlist (19 of 19), four-state (11 of 11), SLVT share (15.4%) and GDS layers
+(7 of 7).
