@@ -540,10 +540,12 @@ on VDD and 22.7% on VSS, far over the 3% limit. The peak is at the supply
 nodes of the four exposure register files (121 to 161 mV); the standard
 cells see 5.9 mV at the median, 10.7 mV at the 90th percentile and 58.4 mV
 at worst, beside the register files, and the order-table ways 15 to 28 mV.
-The mesh over most of the logic band is near its estimate. Why the
-register files' nodes drop so far (their 2.6 mA each would need about 60
-ohm) is not analysed yet; that, and the ways' 25 mV, are the grid's open
-work.
+The mesh over most of the logic band is near its estimate. A probe of the
+final database finds, over a register file, 132 vias from its M4 pin
+stripes up to the M5 straps but only 3 from M5 up to M6 and a single M6
+strap, so its 2.6 mA climb through a few cuts; way 0 of each bank, turned
+R180, gets 109 M4-M5 vias against 218 for way 1. Denser M6 over the macros,
+or M5 straps that join the logic band's mesh, are the grid's open work.
 
 Floorplan
 ---------
