@@ -543,9 +543,11 @@ at worst, beside the register files, and the order-table ways 15 to 28 mV.
 The mesh over most of the logic band is near its estimate. A probe of the
 final database finds, over a register file, 132 vias from its M4 pin
 stripes up to the M5 straps but only 3 from M5 up to M6 and a single M6
-strap, so its 2.6 mA climb through a few cuts; way 0 of each bank, turned
-R180, gets 109 M4-M5 vias against 218 for way 1. Denser M6 over the macros,
-or M5 straps that join the logic band's mesh, are the grid's open work.
+strap, so its 2.6 mA climb through a few cuts (``scripts/grid_vias.tcl``).
+A way gets one or two M5 straps (109 or 218 M4-M5 vias), which alone does
+not explain why every way 0 drops 24 to 28 mV and every way 1 15 to 17 mV.
+Denser M6 over the macros, or M5 straps that join the logic band's mesh,
+are the grid's open work.
 
 Floorplan
 ---------
