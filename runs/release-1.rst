@@ -161,3 +161,13 @@ The project's own checks on the final database all passed: floorplan (11
 of 11, utilization 54.9%), scan shift through every chain of the final
 netlist (19 of 19), four-state (11 of 11), SLVT share (15.4%) and GDS layers
 (7 of 7).
+
+Sign-off, third run (--record)
+------------------------------
+
+``signoff run signoff/dcr_engine.toml --record`` on the same build, with the
+pending list of 45cd7b4 in the clone from the start. Verdict: SIGNOFF OPEN,
+24 checks passed; open, each in ``signoff/pending``: ``slack`` (hold, the
+figures above), ``ir`` and ``rtl``. ``record`` wrote 17 figures to
+``runs/signoff.csv``, which later runs are compared with. So the second
+run's FAIL came from the list it read at its start.
