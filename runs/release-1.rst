@@ -169,5 +169,5 @@ Sign-off, third run (--record)
 pending list of 45cd7b4 in the clone from the start. Verdict: SIGNOFF OPEN,
 24 checks passed; open, each in ``signoff/pending``: ``slack`` (hold, the
 figures above), ``ir`` and ``rtl``. ``record`` wrote 17 figures to
-``runs/signoff.csv``, which later runs are compared with. So the second
-run's FAIL came from the list it read at its start.
+``runs/signoff.csv``, which later runs are compared with. This suggests
+that the second run's FAIL came from the list it read at its start.
