@@ -8,7 +8,7 @@ The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 t
 
 ## Status
 
-The block is not signed off. The first full pass (run `release-1`, `runs/release-1.rst`) took it from a clean clone through synthesis, placement, scan, clock trees, routing, a timing ECO, fill and GDS to the hand-off views and three whole `signoff run`s, the last SIGNOFF OPEN. The layout routes clean (0 router markers, DRC and LVS pass), setup is met at every corner in both modes (+6.8 ps at SS), and clocks, power, equivalence with the synthesised netlist, gate-level simulation and the own checks pass. Open, each in `signoff/pending` with its figure: hold at TT and FF (-26.6 ps, 67 endpoints, mostly shift links between flops clocked up to 74 ps apart), static IR drop (23% at the exposure register files' supply nodes, the grid needs rework), the `rtl` check's register matching (all outputs proved equal, 4,267 register next states unmatched) and the record file. The RTL is frozen at a841575.
+The block is not signed off. The first full pass (run `release-1`, `runs/release-1.rst`) took it from a clean clone through synthesis, placement, scan, clock trees, routing, a timing ECO, fill and GDS to the hand-off views and three whole `signoff run`s, the last SIGNOFF OPEN. The layout routes clean (0 router markers, DRC and LVS pass), setup is met at every corner in both modes (+6.8 ps at SS), and clocks, power, equivalence with the synthesised netlist, gate-level simulation and the own checks pass. Open, each in `signoff/pending` with its figure: hold at TT and FF (-26.6 ps, 67 endpoints at FF; the worst is a shift link between flops clocked 74 ps apart), static IR drop (23% at the exposure register files' supply nodes, the grid needs rework), the `rtl` check's register matching (all outputs proved equal, 4,267 register next states unmatched), and the placed cell count (77,738 against about 48,000). The RTL is frozen at a841575.
 
 Figures below come from run `release-1`: the build at commits f93b9ac to 20a28f5 (first sign-off run) and f282a8d (ECO slew step, later sign-off runs), RTL a841575. Its last whole `signoff run`, with `--record`, ended SIGNOFF OPEN (`runs/release-1.rst`); `runs/signoff.csv` is that run's record, written by `signoff run --record`.
 
