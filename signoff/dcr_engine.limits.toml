@@ -77,3 +77,9 @@ min = 1000
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# Outline fixed at RTL freeze: the 2:1 die of 361.26 x 180.63 um that 52%
+# starting utilization gives for the frozen netlist with scan flops and taps
+[[goal]]
+figure = "die_area_um2"
+max = 65260

@@ -6,10 +6,14 @@ patience = 4
 # specification, Clocks), so the two keep a fixed phase
 related_clocks = [["clk", "clk_ctl"]]
 
+# A stage's database can be judged alone with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/8_final.odb"
-gds = "build/flow/8_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/8_final.odb"
+gds = "$flow/8_final.gds"
 
 # Seven-layer stack from the stack script
 [platform]
