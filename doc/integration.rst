@@ -1,0 +1,386 @@
+Integration of the drop-copy reconciliation engine
+==================================================
+
+``dcr_engine`` is delivered as one flat hard block on the seven-layer stack
+(M1 to M7). The gateway chip places four of them, one per exchange
+connectivity group, each with its south edge against the message router.
+This page gives what the chip needs to place, connect, clock, reset, time and
+test the block. What is seen at the ports is specified in *Interface of the
+drop-copy reconciliation engine*, and how the block is built in *Drop-copy
+reconciliation engine*.
+
+Every figure names the run that made it. The current views come from run
+``release-1``, which is not signed off: hold at TT and FF and the static IR
+drop are open (see Open items). The figures that those items move, mainly the
+supply pins, the IR share and the clock figures, will be replaced by those of
+the run that closes them.
+
+Outline
+-------
+
+The die is 361.26 x 180.63 um and will not change. It is the 2:1 rectangle
+that a starting utilization of 52% gives for the frozen netlist (RTL
+a841575, ``PARK_ENTRIES`` at 8, run ``place-3``), with the core inset by
+2.16 um on each side (356.94 x 176.31 um). The sizing is derived in the
+specification, Floorplan. Later runs only rebuild what is inside the
+outline.
+
+The 16 order-table SRAMs stand in a row along the north edge, and the logic and
+the four exposure register files fill the southern 88 um. The abstract blocks
+M1 to M7 from (0, 0) to (359.1, 178.479), so the chip routes nothing across the
+block, and the stack has no layer above M7. The GDS holds the SRAMs as empty
+cells, since the kit's ``fakeram_256x128`` and ``fakeregfile_128x64`` have no
+layout.
+
+Signal pins
+-----------
+
+Signal pins stand on two edges only. Coordinates are pin centres in um from
+the lower left corner of the die (run ``release-1``, read from the final
+database).
+
+=====  =====  ================  ========  =====  =========================
+Edge   Layer  Pin (w x h, um)   Pitch     Pins   Span (centres)
+=====  =====  ================  ========  =====  =========================
+south  M5     0.024 x 0.288     0.864 um  390    x 4.476 to 356.796
+west   M4     0.288 x 0.024     0.48 um   145    y 4.140 to 73.260
+=====  =====  ================  ========  =====  =========================
+
+The south edge carries the three streams in the message router's order, LSB
+westmost. Each group of 130 pins is centred in its third of the edge, so the
+groups are 8.976 um apart.
+
+=========================  ====  ==================
+South edge, west to east   Dir   x (um)
+=========================  ====  ==================
+``order_data[0..127]``     in    4.476 to 114.204
+``order_valid``            in    115.068
+``order_ready``            out   115.932
+``report_data[0..127]``    in    124.908 to 234.636
+``report_valid``           in    235.500
+``report_ready``           out   236.364
+``delta_data[0..127]``     out   245.340 to 355.068
+``delta_valid``            out   355.932
+``delta_ready``            in    356.796
+=========================  ====  ==================
+
+The west edge carries the clocks, resets, AXI4-Lite and scan in its lower
+half. ``rst_n`` is the southmost pin, because it has the shortest budget and
+gates the stream ready outputs on the south edge. Buses run LSB first.
+
+=========================  ====  ================
+West edge, south to north  Dir   y (um)
+=========================  ====  ================
+``rst_n``                  in    4.140
+``clk``                    in    4.620
+``clk_ctl``                in    5.100
+``rst_ctl_n``              in    5.580
+``axi_awready``            out   6.060
+``axi_wready``             out   6.540
+``axi_arready``            out   7.020
+``axi_awaddr[0..12]``      in    7.500 to 13.260
+``axi_awvalid``            in    13.740
+``axi_wdata[0..31]``       in    14.220 to 29.100
+``axi_wstrb[0..3]``        in    29.580 to 31.020
+``axi_wvalid``             in    31.500
+``axi_bresp[0..1]``        out   31.980 to 32.460
+``axi_bvalid``             out   32.940
+``axi_bready``             in    33.420
+``axi_araddr[0..12]``      in    33.900 to 39.660
+``axi_arvalid``            in    40.140
+``axi_rdata[0..31]``       out   40.620 to 55.500
+``axi_rresp[0..1]``        out   55.980 to 56.460
+``axi_rvalid``             out   56.940
+``axi_rready``             in    57.420
+``scan_en``                in    57.900
+``scan_in[0..15]``         in    58.380 to 65.580
+``scan_out[0..15]``        out   66.060 to 73.260
+=========================  ====  ================
+
+Supply pins and IR drop
+-----------------------
+
+``VDD`` and ``VSS`` are the block's M7 grid straps, brought out as pins. Each
+rail has 19 shapes, 0.288 um wide and running north-south at a pitch of 21.6
+um. The ``VSS`` strap of each pair lies 0.384 um west of its ``VDD`` strap.
+The figures are those of run ``release-1``, whose grid is being reworked.
+
+=============================  ============================  =============
+``VDD`` at x = 6.4 + k x 21.6  y (um)                        Shapes a rail
+=============================  ============================  =============
+k = 0, 2, 4, 6, 8, 14, 16      2.151 to 178.479              7
+k = 10, 12                     2.151 to 49.944 and 83.688    4
+                               to 178.479, with a gap over
+                               the register files
+k = 1, 3, 5, ... 15            2.151 to 94.368, ending at    8
+                               the macro row
+=============================  ============================  =============
+
+The stack has nothing above M7, so the chip grid joins these straps on M7 at
+their ends. The north ends of 9 shapes a rail lie at y 178.479, 2.15 um
+inside the north edge. The south ends lie at y 2.151 under the abstract's
+blockage and face the abutting message router.
+
+The limit is 3% of the 0.7 V supply, 21 mV, on each rail, and the block's
+drop and the chip grid's drop add. Sign-off's ``ir`` check (static, on the
+workload's power at TT) holds every M7 pin shape at the supply along its
+whole length. Its figure therefore contains the drop from the M7 pins down to
+the cells and macros (the vias, the M6 and M5 straps, the macros' M4 stripes
+and the rails), and nothing of the chip grid or of the drop along the M7 pins
+themselves. The chip must keep its own drop to every point of the M7 pins
+within what the block's figure leaves of the 21 mV.
+
+==============================  ===============  ===============  =========
+Figure                          ``VDD``          ``VSS``          Run
+==============================  ===============  ===============  =========
+limit                           21 mV (3%)       21 mV (3%)
+block, sign-off ``ir``          161 mV (23.1%)   159 mV (22.7%)   release-1
+left for the chip to the pins   none             none             release-1
+==============================  ===============  ===============  =========
+
+In ``release-1`` the block alone is far over the limit, at the supply nodes of
+the exposure register files, so it leaves the chip nothing. The block drew
+144.2 mW at TT on the workload, 206 mA a rail. Its standard cells see 58.4 mV
+at worst and 5.9 mV at the median, and the order-table ways 15 to 28 mV. The
+macro power rests on the kit's typical-only SRAM views and is an estimate.
+
+Clocks
+------
+
+``clk`` is the 900 MHz core clock (1,111 ps). ``clk_ctl`` is the 450 MHz
+control clock (2,222 ps), an edge-aligned divide-by-two of ``clk`` from the
+chip clock unit (the specification, Clocks): every rising edge of
+``clk_ctl`` coincides with a rising edge of ``clk`` at the block's pins. The
+block has no divider and no synchronizer, and the two clocks are timed together
+with their edges aligned at the pins. In shift mode both pins carry the
+same 200 MHz test clock, so the clock unit must then pass the test clock to
+``clk_ctl`` undivided.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The table gives the arrival of the rising edge from the clock pin to the
+clock pins of the registers (11,721 on ``clk``, 100 on ``clk_ctl``), of the
+16 order-table ways and of the four register files (write and read clock),
+on the final database of run ``release-1`` with its extracted parasitics and
+the functional constraints, one corner's Liberty a session. Each value lies
+midway between the early and late arrival under the 5% derates.
+
+======  ===========  ==============  ========  =========  ========
+Corner  Clock        Sinks           Min (ps)  Mean (ps)  Max (ps)
+======  ===========  ==============  ========  =========  ========
+SS      ``clk``      registers       394.7     425.2      473.4
+SS      ``clk``      ways            415.4     437.1      469.7
+SS      ``clk``      register files  433.7     438.4      444.8
+SS      ``clk_ctl``  registers       412.7     420.1      430.2
+TT      ``clk``      registers       296.3     317.3      357.8
+TT      ``clk``      ways            305.6     324.1      354.3
+TT      ``clk``      register files  318.5     321.9      327.0
+TT      ``clk_ctl``  registers       287.2     293.6      300.7
+FF      ``clk``      registers       235.9     256.1      291.3
+FF      ``clk``      ways            244.3     260.8      288.5
+FF      ``clk``      register files  254.4     257.4      262.1
+FF      ``clk_ctl``  registers       215.8     222.3      227.9
+======  ===========  ==============  ========  =========  ========
+
+When the chip balances its clock trees, each clock pin of the block is a sink
+whose insertion delay is the mean register arrival of its clock. The port
+budgets below count from that mean, so they hold when the registers next to the
+block are clocked at the same time as the block's mean register. The Liberty
+views fold the insertion delay into their arcs, and a chip timed with them
+needs no separate latency.
+
+Skew between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside the block the ``clk_ctl`` tree is balanced to the ``clk`` tree, and
+the 5 to 34 ps left between their means is timed like any skew. What the
+chip adds between the two pins comes out of the slack of the paths that
+cross between the clocks. A ``clk_ctl`` edge that comes late takes from the
+hold slack of the paths from ``clk`` to ``clk_ctl``, and one that comes early
+from the hold slack of the paths back.
+
+======  =========================  =========================  =========
+Corner  ``clk`` to ``clk_ctl``     ``clk_ctl`` to ``clk``     Run
+        setup / hold slack         setup / hold slack
+======  =========================  =========================  =========
+SS      232.7 / 14.2 ps            185.7 / 87.8 ps            release-1
+TT      320.0 / 27.4 ps            431.1 / 40.3 ps            release-1
+FF      362.2 / 33.1 ps            493.9 / 5.4 ps             release-1
+======  =========================  =========================  =========
+
+The chip clock unit must therefore deliver the ``clk_ctl`` edge at most 14.2
+ps after and at most 5.4 ps before the ``clk`` edge at the block's pins, at
+every corner (run ``release-1``). The window comes on top of the 8 ps of
+hold uncertainty that the constraints already take. Setup leaves more than
+185 ps either way. The window will move with the hold fix.
+The skew that shift mode allows was not measured. There, the lockup latches
+give a bit half a test period to pass from the ``clk`` flops to the
+``clk_ctl`` flops.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock, and the block
+has no reset synchronizer. The chip must drive each from a register on the
+same clock, both when it asserts and when it releases the reset. Either reset
+can be asserted alone, at any time and in mid-traffic.
+
+=============  ===========  ========  ==========================================
+Reset          Clock        Input     Alone, it
+=============  ===========  ========  ==========================================
+``rst_n``      ``clk``      350 ps    empties the pipeline, the output FIFO and
+                                      the parking buffer, clears the counters,
+                                      sets ``PARK_AGE`` to 1,024 and sweeps both
+                                      tables for 256 cycles after it rises. The
+                                      AXI4-Lite slave keeps running and answers
+                                      an access that needs the core with SLVERR.
+``rst_ctl_n``  ``clk_ctl``  1,000 ps  clears the AXI4-Lite slave and the
+                                      high-word copy. The core keeps its
+                                      configuration, counters and records, and
+                                      an access cut off gets no response.
+=============  ===========  ========  ==========================================
+
+No port takes a transfer while the logic behind it is in reset. With
+``rst_n`` low, ``order_ready`` and ``report_ready`` are low from the first
+cycle until the sweep ends, within 260 cycles after ``rst_n`` rises, and
+``delta_valid`` is low from the first edge. A word offered in the cycle in
+which ``rst_n`` falls was complete and may still be taken. With
+``rst_ctl_n`` low, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are
+low, and ``axi_bvalid`` and ``axi_rvalid`` are low from the first
+``clk_ctl`` edge. The details are in the interface specification, Resets.
+
+The ready outputs are gated by their own reset inside the block, so each
+reset has a combinational path to them. That is why ``rst_n`` must arrive
+within 350 ps after ``clk``: with 500 ps for the outputs and 33 ps of
+uncertainty, 228 ps remain for the route from the west edge to
+``report_ready``. For ``rst_ctl_n`` the same sum leaves 189 ps to the AXI
+ready outputs. The Liberty views carry these as combinational arcs. In run
+``release-1`` the worst of these paths had +19.8 ps at SS (``rst_ctl_n`` to
+``axi_wready``).
+
+Port budgets
+------------
+
+Input delays are the latest time after the clock edge at which the chip may
+change an input, and output delays the time that the chip keeps for itself
+before the next edge. Both count from the block's mean register arrival of
+the named clock (see Insertion delay), and every minimum delay is 0. Inputs
+are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
+The constraints and sign-off's port entries give the same figures.
+
+=================================  ===  ===========  ===========  ===========
+Ports                              Dir  Clock        func (ps)    shift (ps)
+=================================  ===  ===========  ===========  ===========
+``order_data``, ``order_valid``    in   ``clk``      445          445
+``order_ready``                    out  ``clk``      500          500
+``report_data``, ``report_valid``  in   ``clk``      555          555
+``report_ready``                   out  ``clk``      500          500
+``delta_ready``                    in   ``clk``      555          555
+``delta_data``, ``delta_valid``    out  ``clk``      500          500
+``rst_n``                          in   ``clk``      350          350
+``axi_*``                          in   ``clk_ctl``  1,000        1,000
+``axi_*``                          out  ``clk_ctl``  1,000        1,000
+``rst_ctl_n``                      in   ``clk_ctl``  1,000        1,000
+``scan_in``                        in   ``clk``      555          2,500
+``scan_en``                        in   ``clk``      0            2,500
+``scan_out``                       out  ``clk``      500          2,500
+=================================  ===  ===========  ===========  ===========
+
+In ``func`` the clocks run at 1,111 and 2,222 ps and ``scan_en`` is held
+low. In ``shift`` both clocks are the 5,000 ps test clock, and the stream
+and AXI ports keep their functional budgets, since the paths of the
+neighbouring blocks do not scale with the test clock. In run ``release-1``
+every path from or to a port met setup at SS, TT and FF in both modes, and
+the port registers lay within 39.6 ps of the mean arrival at SS (55.6 ps
+allowed).
+
+Scan
+----
+
+Every flop is a scan flop, in 16 chains balanced to within one flop. Chain
+n runs from ``scan_in[n]`` to ``scan_out[n]``, through one ``BUFx2`` at
+each port. In run ``release-1`` the chains hold 11,821 flops (11,721 on
+``clk`` and 100 on ``clk_ctl``):
+
+=============================  ======  =============
+Chains                         Flops   Lockup latch
+=============================  ======  =============
+0, 10                          738     none
+1, 9, 11 to 15                 739     none
+2 to 4, 6 to 8                 739     one
+5                              738     one
+=============================  ======  =============
+
+The 7 lockup latches (``scan_lockup0`` to ``scan_lockup6``, ``DLLx1`` on
+``clk``) stand where chains 2 to 8 pass from the ``clk`` flops to the
+``clk_ctl`` flops, which come last in their chain. A latch is open while
+``clk`` is low, so the bit reaches the ``clk_ctl`` side half a cycle late and
+the skew between the trees cannot race it.
+
+In shift mode ``scan_en`` is 1 and both clock pins carry the 200 MHz test
+clock, so a load of 739 bits takes 3.7 us. The ``SDFH`` flops pass data on
+QN, so the data inverts at every flop: a chain of 739 returns its input
+inverted and a chain of 738 returns it true. No tester figure is given for
+the scan ports, so half of the 5,000 ps period goes outside the block at
+each end (2,500 ps on ``scan_en``, ``scan_in`` and ``scan_out``). In
+functional mode ``scan_en`` must be low. It changes only between shift and
+capture, and its budget of 0 ps gives the whole ``clk`` cycle to its tree,
+which reaches every flop and clock gate. Capture is not constrained as a
+mode of its own and is covered by ``func`` at up to 900 MHz.
+
+In run ``release-1`` shift setup had +2,177 ps at SS, and the scan shift
+simulation of the final netlist passed every chain. Shift hold shares the
+functional hold miss (see Open items).
+
+Hand-off files
+--------------
+
+``make views`` builds every file in ``build/views/`` from the final database
+of ``make finish``. Each Liberty view is written in an OpenROAD session with
+only that corner's libraries loaded.
+
+========================  ====================================================
+File                      Contents
+========================  ====================================================
+``dcr_engine.gds``        layout, with the SRAMs as empty cells
+``dcr_engine.lef``        abstract: signal pins, M7 supply pins, M1 to M7
+                          blocked
+``dcr_engine_SS.lib``     timing model at SS, 0.63 V, 100 C
+``dcr_engine_TT.lib``     timing model at TT
+``dcr_engine_FF.lib``     timing model at FF
+``dcr_engine.spef``       parasitics of the routed block
+``dcr_engine.v``          final netlist, scan stitched, without fillers and
+                          taps
+``dcr_engine_func.sdc``   functional constraints, stand-alone
+``dcr_engine_shift.sdc``  shift constraints, stand-alone
+``stack.tcl``             derives the seven-layer technology and RC data from
+                          the installed kit (``tclsh stack.tcl DIR``)
+========================  ====================================================
+
+The Liberty views are written without the input drivers, which the timing
+model would otherwise count into every arc. The SRAM views of the kit are
+typical-only, so every timing figure through an SRAM, in the block and in
+these views, is an estimate.
+
+Open items
+----------
+
+Each item stands in ``signoff/pending`` with its figure. The figures are from
+run ``release-1``.
+
+=================  =============================  ===========================
+Item               Figure                         What it moves for the chip
+=================  =============================  ===========================
+hold at TT and FF  -26.6 ps at FF on 67           Liberty views, SPEF, clock
+                   endpoints and -11.9 ps at TT   figures and the skew
+                   on 1, in both modes            window, not the port
+                                                  budgets
+static IR drop     23.1% on ``VDD`` and 22.7%     supply pins, abstract and
+                   on ``VSS`` (limit 3%)          the IR share of the chip
+registers matched  4,267 of 11,737 next states    nothing outside the block
+to the RTL         and the ``ce_in`` of the 16    (the final netlist is
+                   ways not matched, all 172      proved equal to the
+                   outputs proved equal           synthesised one)
+placed cells       77,738 against about 48,000    nothing, the outline stays
+=================  =============================  ===========================
