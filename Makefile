@@ -179,9 +179,11 @@ $(BUILD)/8_final.gds: $(BUILD)/finish.md5
 	scripts/gds_layers $@
 
 # Hand-off views: GDS, LEF abstract, Liberty of each corner (one corner a
-# session), SPEF, the final netlist, the SDC of each mode and the stack script
+# session), SPEF, the final netlist, the SDC of each mode written from the
+# final database and the stack script, then each view read back alone
 VIEWS := build/views
-VIEW_INPUTS := flow/views.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/8_final.gds
+VIEW_INPUTS := flow/views.tcl flow/handoff_sdc.tcl flow/platform.tcl constraints/func.sdc constraints/shift.sdc \
+	scripts/check_views scripts/check_views.tcl $(BUILD)/8_final.gds
 $(VIEWS)/inputs.md5: FORCE $(BUILD)/8_final.gds
 	$(call stamp,$(VIEW_INPUTS),)
 $(VIEWS)/dcr_engine.lef: $(VIEWS)/inputs.md5
@@ -189,12 +191,15 @@ $(VIEWS)/dcr_engine.lef: $(VIEWS)/inputs.md5
 		FINAL_ODB=$(BUILD)/8_final.odb VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) \
 			$(OPENROAD) flow/views.tcl > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
 	done
+	for mode in func shift; do \
+		FINAL_ODB=$(BUILD)/8_final.odb VIEW_DIR=$(VIEWS) VIEW_MODE=$$mode VIEW_SDC=constraints/$$mode.sdc \
+			$(OPENROAD) flow/handoff_sdc.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+		grep "^handoff_sdc:" $(VIEWS)/sdc_$$mode.log; \
+	done
 	cp $(BUILD)/8_final.gds $(VIEWS)/dcr_engine.gds
 	cp $(BUILD)/8_final.v $(VIEWS)/dcr_engine.v
-	cp constraints/func.sdc $(VIEWS)/dcr_engine_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/dcr_engine_shift.sdc
 	cp flow/stack.tcl $(VIEWS)/stack.tcl
-	@ls $(VIEWS)
+	scripts/check_views --views $(VIEWS) --flow $(BUILD) --tech-lef $(STACK)/asap7_tech_7m.lef | tee $(VIEWS)/check_views.log
 
 .PHONY: views
 views: $(VIEWS)/dcr_engine.lef
