@@ -25,6 +25,13 @@ read_slang -D SYNTHESIS --compat vcs --ignore-assertions --top $top {*}$::env(DE
 setattr -unset init
 hierarchy -check -top $top
 
+# Register arrays become flops word by word, before the memory passes can
+# widen them. A widened array gives its flops the names of other words
+# (bank_credit[1] held banks 4 to 7), and the rtl check then can't pair
+# them with the RTL's registers.
+memory_collect
+memory_map
+
 # Generic synthesis, flat. The macros are black boxes and stay as they are.
 # Multipliers are Booth encoded, and adders take Kogge-Stone carries in
 # place of the default ripple, which ABC does not restructure.
