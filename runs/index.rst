@@ -23,6 +23,7 @@ cts-2             a841575  cts    -0.4      -0.4      +5.8   n/m       n/m     7
 groute-2          a841575  grt    -4.8      -10.4     -27.7  0         n/m     n/m     n/m
 route-2           a841575  route  -22.7     -132.2    -25.9  0         0       n/m     n/m
 release-1         a841575  final  +6.8      0.0       -26.6  0         0       77,738  10,867
+rtl-1             a841575  synth  n/m       n/m       n/m    n/m       n/m     61,650  8,359
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -41,3 +42,9 @@ upside down (``cts-2.rst``, ``groute-2.rst``, ``release-1.rst``). Its
 groute-2 row is after the stage's repair; route-2 is the routed database
 on extracted parasitics before the ECO, and the release-1 row is
 sign-off's own figures on the final database (hold at FF).
+
+rtl-1 is synthesis alone, with the register arrays mapped to flops before
+the memory passes (``rtl-1.rst``). Its cells and area are the standard
+cells of the synthesised netlist, against 62,137 cells and 8,418 um2 from
+the earlier script. Sign-off's ``rtl`` check, on that netlist linked into
+an unplaced database, matches every register and ``ce_in`` pin.
