@@ -124,26 +124,36 @@ design review are those of the review table in the design review document.
        one set and one bank most of the time.
      - 2, 9, 11
    * - ``+test=core_reset``
-     - Twice ``rst_n`` falls in mid-traffic, for one cycle and for five, in a
+     - Three times ``rst_n`` falls in mid-traffic while ``rst_ctl_n`` stays
+       high. The first two resets last one cycle and five, and fall in a
        cycle where both streams and the AXI read and write channels are
-       valid. No word may appear that the model cannot give after the reset.
-       The read and the write offered with the reset, and a register read, a
-       write and a low-word exposure read in the sweep, complete with SLVERR,
+       valid. The read and the write offered with the reset complete with
+       SLVERR. The third reset has no AXI access at its fall, and a
+       ``STATUS`` read is offered in the first ``clk_ctl`` cycle after
+       ``rst_n`` rises, which must complete with SLVERR and 0. No word may
+       appear that the model cannot give after the reset. A register read, a
+       write and a low-word exposure read in the sweep complete with SLVERR,
        and a high-word exposure read with OKAY and the copy kept from
-       before. The
-       record held on offer is taken within 261 cycles of the rise. Then
-       ``PARK_AGE`` reads 1,024, the counters and every total are back at the
-       model's values from the reset on, and a key that was open before can
-       be entered again.
+       before. The records held on offer through the reset are taken in the
+       first cycle in which the ready outputs rise, within 261 cycles of the
+       rise, and a ``STATUS`` read offered in the next ``clk_ctl`` cycle must
+       complete with OKAY and bit 0 set. Then ``PARK_AGE`` reads 1,024, the
+       counters and every total are back at the model's values from the reset
+       on, and a key that was open before can be entered again.
      - 5
    * - ``+test=control_reset``
      - Sixteen times an exposure low-word read is taken and ``rst_ctl_n``
        falls 0 to 15 ``clk_ctl`` cycles later, for one to three cycles, while
-       records flow. A read of ``ID`` or of another account's total is held
-       on offer through the reset and is taken in the first ``clk_ctl`` cycle
-       after it. Its data must be its own. A high-word read after a control
-       reset and before any low-word read gives 0, and ``PARK_AGE`` keeps its
-       value.
+       records flow and ``rst_n`` stays high. A read of ``ID`` or of another
+       account's total is offered during the reset and held into the first
+       ``clk_ctl`` cycle after it. Its data must be its own. In eight of the
+       sixteen resets a ``PARK_AGE`` write is offered with the read, so that
+       every AXI valid input is high through the reset. The read must be
+       taken first, the write must complete with OKAY, and ``PARK_AGE`` must
+       hold the last value written at the end. The run prints how many
+       cycles after the rise the read was taken (at the first ``clk_ctl``
+       edge on the frozen RTL). A high-word read after a control reset and
+       before any low-word read gives 0.
      - 3, 5
    * - ``+test=axi``
      - Reset values of every register, ``PARK_AGE`` with each byte strobe,
@@ -180,6 +190,9 @@ design review are those of the review table in the design review document.
        placed so that a higher sequence sits in each entry from 0 to 6 with
        the lower one above it. A burst of 40
        reports of unknown orders overflows the buffer while it drains.
+       A report parked behind a refused in-sequence report must give its
+       word within 20 cycles of the refusal's word, far inside ``PARK_AGE``,
+       so a refusal that does not search the buffer fails.
      - 2, 9, and the findings of the message and pipeline models
    * - ``+test=backpressure``
      - Random traffic with ``delta_ready`` low for 100 to 500 cycles at a
@@ -217,6 +230,119 @@ design review are those of the review table in the design review document.
        notional whose total carries into the high word.
      - 10, 11
 
+Where each test item runs
+-------------------------
+
+Every bench run above runs in CI, in the ``function`` step of
+``scripts/ci.sh``, which is sign-off's ``bench``, ``coverage`` and
+``mutants`` checks. The log of each run is
+``build/signoff/ci-function/bench/run.NAME.log`` (for example
+``run.test=core_reset.log``), and the step's verdict is at the end of
+``build/ci/function.out``. The gate-level runs, power and the goals come only
+from ``make signoff``, in ``build/signoff/full/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - Test
+     - Run and result
+   * - Core reset alone, in mid-traffic, with an access in the first cycle
+       after it
+     - ``+test=core_reset``
+     - CI ``function`` step. On the synthesised and final netlists, sign-off
+       ``gatesim`` in ``make signoff`` (22 of 22 in run ``release-1``).
+   * - Control reset alone, in mid-traffic, with an access in the first cycle
+       after it
+     - ``+test=control_reset``
+     - As above.
+   * - Throughput of the sustained workload
+     - ``+test=workload``, ``FIGURE records_per_kcycle``
+     - The run fails below one record a cycle, in the CI ``function`` step.
+       Sign-off ``goals`` judges ``bench_records_per_kcycle`` against 1,000 in
+       ``make signoff`` (1,000 in run ``release-1``).
+   * - Record-to-output latency
+     - ``+test=workload``, ``FIGURE latency_cycles``
+     - As above, against 12 (11 in run ``release-1``).
+   * - Activity for power
+     - ``+test=workload`` on the final netlist
+     - Sign-off ``power`` in ``make signoff`` (144.2 mW at TT in run
+       ``release-1``, over the whole run of 19,059 ns).
+   * - Design review rows 1 to 5 and 9 to 12
+     - The runs named in the review table
+     - CI ``function`` step.
+   * - Design review rows 6 to 8
+     - Clock tree, floorplan sizing and global route
+     - Run records in ``runs/``. The sizing script's failure on a too
+       narrow outline is the CI step ``floorplan_sizing_bad_input``.
+   * - Protocol model counterexamples
+     - The runs in the next table
+     - CI ``function`` step. The models run with ``make model``, outside CI.
+   * - No unknown control output after reset (four-state, Icarus)
+     - ``scripts/four_state``
+     - CI steps ``four_state`` and ``four_state_bad_input``.
+   * - Scan shift through every chain
+     - ``scripts/scan_shift``
+     - CI steps ``scan_shift`` and ``scan_shift_bad_input``.
+
+Protocol model counterexamples
+------------------------------
+
+Each finding of the protocol models has a directed case in a bench run. To
+show that the case reaches the fault, the fault of each finding was put back
+into a copy of the RTL outside the repository, one at a time, and the run
+was repeated with Verilator as sign-off builds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - Finding
+     - Case
+     - Fault put back
+     - Result with the fault
+   * - 1
+     - ``+test=overflow_expiry``: report 2 parks, report 1 is refused (code 9,
+       then code 11), and report 2 must give its word within 20 cycles
+     - No buffer search on a refused in-sequence report
+     - Fails: no word within 20 cycles of the refusal
+   * - 3
+     - ``+test=hazards``: two reports back to back 0 to 9 cycles behind their
+       new order in one bank
+     - The oldest history entry never matched (five U0 cycles seen, not six)
+     - Passes, and so does every other run: a miss, open
+   * - 4
+     - ``+test=overflow_expiry``: three reports back to back with one entry
+       free
+     - Full check without the insert not yet stored
+     - Fails: a code 7 word that no record gives
+   * - 5
+     - ``+test=hazards``: replay chains of two orders whose reports came
+       first. ``+test=overflow_expiry``: one search replays both copies
+     - Replay offer reloaded from the entry that issues
+     - Both fail: a word that no record gives
+   * - 6
+     - ``+test=hazards``: the swapped pair and a report ahead of its new
+       order, with ``PARK_AGE`` 200, and no expiry
+     - None (see below)
+     - Passes on the frozen RTL
+
+Finding 2 has no test. It is a rule on the order path (a key is reused only
+after its former order has been removed and every report of it has left),
+the engine cannot tell the two orders apart, and the traffic keeps the rule.
+``+test=full_set`` enters a removed key again after its reports have left.
+Finding 6 has no fault to put back either, because the model shows that the
+compare of a lookup with the insert of its own cycle never hits once the
+lookup is registered. Its case stands in ``+test=hazards`` all the same.
+
+The case of finding 3 is a listed miss. With the oldest history entry
+disabled, every run still passes, so no run shows that the frozen RTL keeps
+six U0 cycles of writes. Either the bench never lets a write wait behind two
+reads of its bank for the full two cycles that the model found, or the RTL's
+write path lands earlier than the model's and the sixth entry is never
+needed. Neither has been shown yet.
+
 Limits
 ------
 
@@ -246,6 +372,11 @@ or leaves the outcome open.
   flight, but no proof of that is made here beyond the pipeline model.
 * Random traffic keeps at most six parking entries in use, so a full buffer
   is only reached in the directed runs.
+* Only reads are cut off by a control reset. Whether a cut-off write to
+  ``PARK_AGE`` takes effect is not settled in the interface specification.
+* Power is taken over the whole workload run, with its preload, drain and
+  latency probes, because no window is set in the sign-off configuration.
+  The steady window (1,246 to 12,911 ns) is about 61% of the run.
 
 Mutants
 -------
@@ -257,7 +388,10 @@ expiries, which no run of a few thousand cycles gives. The parking buffer's
 ``offer_load`` stuck at 1 reloads the replay offer while it waits for the
 arbiter, so another found report can be offered first. Both are still
 replayed, and the specification leaves the order between replays free, so no
-check at the ports can tell the two apart. Both stay listed survivors. Earlier survivors (the lowest-sequence expiry pick, a
+check at the ports can tell the two apart. Both stay listed survivors. With
+the reset and refusal checks of this testbench, the same draw caught 100% and
+95% (``signoff run ... --only mutants``), and only the ``EXPIRED`` bit
+survives. Earlier survivors (the lowest-sequence expiry pick, a
 write response held against a slow ``bready``, a parked report that a search
 had found) each got a directed check.
 

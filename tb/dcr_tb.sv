@@ -5,6 +5,7 @@ module dcr_tb;
 
   localparam int AXI_LIMIT = 4000;
   localparam int RESERVED_SLOTS = 6;
+  localparam int REFUSAL_REPLAY_LIMIT = 20;
 
   // Clocks and resets
   real    period_ns;
@@ -1043,8 +1044,10 @@ module dcr_tb;
     wait_parked_empty(4000);
   endtask
 
-  // Core reset in mid-traffic with valid high on every input port
-  task automatic core_reset_episode(int length);
+  // Core reset in mid-traffic. With access_at_fall, valid is high on every
+  // input port in the cycle rst_n falls; without, a register read is offered
+  // in the first clk_ctl cycle after rst_n rises.
+  task automatic core_reset_episode(int length, bit access_at_fall);
     logic [63:0] kept;
     logic [31:0] data;
     logic [31:0] high;
@@ -1074,7 +1077,7 @@ module dcr_tb;
       @(posedge clk);
     end
 
-    // a read and a write offered in the cycle rst_n falls, records on both streams
+    // records on both streams, and with access_at_fall a read and a write, in the cycle rst_n falls
     control_drive_point();
     rst_n = 1'b0;
     if (!order_valid || !report_valid)
@@ -1089,11 +1092,26 @@ module dcr_tb;
     fork
       begin
         repeat (length) @(negedge clk);
+        if (!access_at_fall)
+          control_drive_point();
         rst_n = 1'b1;
         rise = now();
         watch_first_accept = 1'b1;
+        if (!access_at_fall) begin
+          axi_araddr = ADDRESS_STATUS;
+          axi_arvalid = 1'b1;
+          do
+            @(control_sample);
+          while (!axi_arready && now() - rise < 64);
+          control_drive_point();
+          axi_arvalid = 1'b0;
+          wait_read_response(data, read_response);
+          if (read_response != RESPONSE_SLVERR || data != 0)
+            fail($sformatf("STATUS read offered as rst_n rose answered %0d with 0x%08h, expected SLVERR and 0",
+                           read_response, data));
+        end
       end
-      begin
+      if (access_at_fall) begin
         // both are taken while the core is in reset or sweeping
         axi_read_and_write(ADDRESS_ID, ADDRESS_PARK_AGE, 32'd55, data, read_response, write_response,
                            read_edge, write_edge);
@@ -1118,15 +1136,19 @@ module dcr_tb;
       fail($sformatf("high-word read in the sweep gave 0x%08h, expected 0x%08h", high, kept[63:32]));
     if (now() - rise > 250)
       fail("the sweep checks ran past the sweep");
-    wait_core_ready();
-    if (now() - rise > 300)
-      fail("core not ready within 300 cycles of rst_n rising");
+
+    // the records held on offer are taken as the sweep ends, and a register
+    // read offered in the next clk_ctl cycle is answered
     while (watch_first_accept && now() - rise < 400)
       @(posedge clk);
     if (watch_first_accept)
       fail("no record taken after the sweep");
     if (first_accept_after_reset - rise > 261)
       fail($sformatf("first record taken %0d cycles after rst_n rose, 260 at most", first_accept_after_reset - rise));
+    axi_read(ADDRESS_STATUS, data, response);
+    if (response != RESPONSE_OKAY || !data[0])
+      fail($sformatf("STATUS read after the first record of the sweep's end answered %0d with 0x%08h", response,
+                     data));
 
     // configuration and counters cleared
     read_expect(ADDRESS_PARK_AGE, RESPONSE_OKAY, park_age_read);
@@ -1147,8 +1169,9 @@ module dcr_tb;
     generate_parking = 1'b1;
     generate_errors = 1'b1;
     pool_target = 32;
-    core_reset_episode(1);
-    core_reset_episode(5);
+    core_reset_episode(1, 1'b1);
+    core_reset_episode(5, 1'b1);
+    core_reset_episode(3, 1'b0);
     generating = 1'b1;
     wait_cycles(1000);
     generating = 1'b0;
@@ -1166,6 +1189,14 @@ module dcr_tb;
     bit          returned;
     int          cut;
     readback_t   readback;
+    logic [12:0] address;
+    logic [1:0]  write_response;
+    bit          with_write;
+    longint      rise;
+    longint      read_edge;
+    longint      write_edge;
+    longint      latest_take;
+    int          writes_through_reset;
 
     generate_accounts = 8;
     generate_parking = 1'b0;
@@ -1175,6 +1206,8 @@ module dcr_tb;
     generating = 1'b1;
     wait_cycles(800);
     cut = 0;
+    latest_take = 0;
+    writes_through_reset = 0;
     for (int delay = 0; delay < 16; delay++) begin
       account = 7'($urandom_range(0, 3));
       other = 7'($urandom_range(4, 7));
@@ -1204,31 +1237,56 @@ module dcr_tb;
         cut++;
       rst_ctl_n = 1'b0;
 
-      // the next read is offered during the reset and taken in the first cycle after it
+      // the next read, and in every other pair of episodes a PARK_AGE write,
+      // are offered during the reset and stay on offer into the first cycle after it
       if (delay % 2 == 0) begin
-        axi_araddr = ADDRESS_ID;
+        address = ADDRESS_ID;
         readback.from = 0;
       end else begin
-        axi_araddr = exposure_address(other, 1'b1, 1'b1, 1'b0);
+        address = exposure_address(other, 1'b1, 1'b1, 1'b0);
         from = model.history_length(other, 1'b1, 1'b1);
       end
-      axi_arvalid = 1'b1;
-      repeat (1 + delay % 3)
-        control_drive_point();
-      rst_ctl_n = 1'b1;
-      waited = 0;
-      forever begin
-        @(control_sample);
-        if (axi_arready)
-          break;
-        if (++waited > AXI_LIMIT)
-          fail("read after the control reset never taken");
-      end
-      control_drive_point();
-      axi_arvalid = 1'b0;
-      wait_read_response(data, response);
+      with_write = delay % 4 >= 2;
+      fork
+        begin
+          repeat (1 + delay % 3)
+            control_drive_point();
+          rst_ctl_n = 1'b1;
+          rise = now();
+        end
+        if (with_write)
+          axi_read_and_write(address, ADDRESS_PARK_AGE, 32'd600 + 32'(delay), data, response, write_response,
+                             read_edge, write_edge);
+        else begin
+          axi_araddr = address;
+          axi_arvalid = 1'b1;
+          waited = 0;
+          forever begin
+            @(control_sample);
+            if (axi_arready) begin
+              read_edge = now();
+              break;
+            end
+            if (++waited > AXI_LIMIT)
+              fail("read after the control reset never taken");
+          end
+          control_drive_point();
+          axi_arvalid = 1'b0;
+          wait_read_response(data, response);
+        end
+      join
+      if (read_edge - rise > latest_take)
+        latest_take = read_edge - rise;
       if (response != RESPONSE_OKAY)
         fail("read after the control reset did not complete with OKAY");
+      if (with_write) begin
+        if (write_response != RESPONSE_OKAY)
+          fail("PARK_AGE write after the control reset did not complete with OKAY");
+        if (write_edge < read_edge)
+          fail("the write offered with a read through a control reset was taken first");
+        model.park_age = 16'd600 + 16'(delay);
+        writes_through_reset++;
+      end
       if (delay % 2 == 0) begin
         if (data != ID_VALUE)
           fail($sformatf("ID read after a control reset gave 0x%08h", data));
@@ -1258,10 +1316,12 @@ module dcr_tb;
     if (cut == 0)
       fail("no exposure readback was cut off by the control reset");
     $display("note: %0d of 16 readbacks cut off before their data returned", cut);
+    $display("note: reads offered in a control reset taken at most %0d clk cycles after rst_ctl_n rose, %0d with a write",
+             latest_take, writes_through_reset);
     generating = 1'b0;
 
-    // the core kept its configuration
-    check_register(ADDRESS_PARK_AGE, 32'd600, 32'h0000_FFFF);
+    // the core kept the configuration last written
+    check_register(ADDRESS_PARK_AGE, {16'd0, model.park_age}, 32'h0000_FFFF);
   endtask
 
   // Registers, responses, strobes and exposure readback while records flow
@@ -1464,6 +1524,9 @@ module dcr_tb;
     logic [31:0] expired_before;
     logic [31:0] replays_before;
     logic [6:0]  account;
+    longint      words;
+    longint      start;
+    longint      refusal_edge;
 
     set_park_age(16'd64);
     account = 7'd5;
@@ -1542,10 +1605,22 @@ module dcr_tb;
       send_quiet(order_record(ORDER_NEW, key, 32'd3500 + 32'(round), 24'd1000, account, 1'b1), 1'b1);
       replays_before = model.replays;
       send_quiet(report_record(REPORT_PARTIAL, key, 16'd2, fresh_price(), 24'd10, 2'd0), 1'b0);
+      words = words_seen;
       if (round == 0)
-        send_quiet(report_record(REPORT_REJECT, key, 16'd1, 0, 0, REJECTED_CANCEL), 1'b0);
+        push_report(report_record(REPORT_REJECT, key, 16'd1, 0, 0, REJECTED_CANCEL));
       else
-        send_quiet(report_record(4'd12, key, 16'd1, fresh_price(), 24'd10, 2'd0), 1'b0);
+        push_report(report_record(4'd12, key, 16'd1, fresh_price(), 24'd10, 2'd0));
+
+      // the search on the refusal replays report 2 long before it could expire
+      start = now();
+      while (words_seen == words && now() - start < 100)
+        @(posedge clk);
+      refusal_edge = last_word_edge;
+      while (words_seen < words + 2 && now() - refusal_edge <= REFUSAL_REPLAY_LIMIT)
+        @(posedge clk);
+      if (words_seen < words + 2)
+        fail($sformatf("report parked behind a refused report gave no word within %0d cycles of the refusal",
+                       REFUSAL_REPLAY_LIMIT));
       wait_parked_empty(2000);
       if (model.replays != replays_before + 1 || model.orders[key].next_sequence != 16'd3)
         fail("a report parked behind a refused report was not replayed");
