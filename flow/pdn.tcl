@@ -1,20 +1,7 @@
 # Power grid of dcr_engine on M1 to M7
 #
-# Environment: FLOOR_ODB, PDN_ODB, FLOW_SDC
-#
-# Pitches from the static IR budget, 3% of 0.7 V = 21 mV on each rail.
-# Power is 16 x 3.0 + 4 x 1.8 = 55.2 mW in the SRAMs and about 60 mW of
-# logic, 164 mA a rail over 345 x 172 um, about 2.9 uA/um2 on macros and
-# logic alike. The grid is fed along its M7 straps, the block pins.
-# Sheet resistance (setRC, per um at minimum width): M1 1.27, M2 0.83,
-# M5 0.46, M6 0.38, M7 0.40 ohm/sq. A strap fed at both ends drops
-# J x (strip it collects) x (ohm/um) x span^2 / 8:
-#   M1 + M2 rails, 28 ohm/um, 0.27 um strip, M5 pitch 10.8 um     0.3 mV
-#   M5 straps 0.12 um, 3.8 ohm/um, 10.8 um strip, M6 pitch 21.6   7.2 mV
-#   M6 straps 0.288 um, 1.3 ohm/um, 21.6 um strip, M7 pitch 21.6  5.0 mV
-#   via stacks (V1 to V6, single cuts at the rails)                about 1 mV
-# This is about 13.5 mV (1.9%), leaving a third of the budget for the
-# logic power estimate and the chip grid above.
+# Environment: FLOOR_ODB, PDN_ODB, FLOW_SDC; PDN_RIPUP=1 replaces the grid of
+# a placed or routed database (for IR trials only)
 
 source [file dirname [info script]]/platform.tcl
 set_thread_count 8
@@ -28,27 +15,27 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Channels, as the floorplan blocked them for cells, also keep out the
-# straps: they carry the bank read data. The obstructions steer the grid
-# and are removed once it is built.
+# Channels, as the floorplan blocked them for cells, keep out the M5 straps:
+# the way pins leave on M4 and turn down the channel on M5. M6 and M7 cross
+# them. The obstructions steer the grid and are removed once it is built.
 set keepouts {}
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} continue
     set box [$blockage getBBox]
-    foreach layer {M5 M6 M7} {
-        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
+    lappend keepouts [odb::dbObstruction_create $block [$tech findLayer M5] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-puts "pdn: [expr {[llength $keepouts] / 3}] channels kept clear"
+puts "pdn: [llength $keepouts] channels kept clear of M5"
 
-# Core grid
+# Core grid. The pitches are derived in the plan (Power grid): M6 and M7 at
+# 10.8 um put an M7 pair over every macro and keep each M6 run to an M7
+# strap within 5.4 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -56,18 +43,23 @@ add_pdn_connect -grid core -layers {M5 M6}
 # 45 nm, so the cut pitch is set.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# The SRAMs' supplies are M4 stripes, reached from the M5 straps above.
-# A register file is narrower than the M5 pitch, so it gets straps of its
-# own at a quarter of it.
-define_pdn_grid -name ways -macro -cells fakeram_256x128 \
-    -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid ways -layers {M4 M5}
-define_pdn_grid -name files -macro -cells fakeregfile_128x64 \
-    -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid files -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
-add_pdn_connect -grid files -layers {M4 M5}
-add_pdn_connect -grid files -layers {M5 M6}
+# Macro grids. Each SRAM's supply is a set of M4 stripes, fed by its own M5
+# straps and M6 straps at half the core pitch up to the core's M7. The halo
+# is half the rows' 1 um clearance, so that the core's M5 straps still
+# reach the last rail beside a macro.
+foreach {grid cell} {ways fakeram_256x128 files fakeregfile_128x64} {
+    define_pdn_grid -name $grid -macro -cells $cell \
+        -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+    add_pdn_stripe -grid $grid -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.6
+    add_pdn_stripe -grid $grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+    add_pdn_connect -grid $grid -layers {M4 M5}
+    add_pdn_connect -grid $grid -layers {M5 M6}
+    add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
 
+if {[info exists ::env(PDN_RIPUP)] && $::env(PDN_RIPUP)} {
+    pdngen -ripup
+}
 pdngen
 
 foreach obstruction $keepouts {
@@ -84,5 +76,26 @@ foreach net {VDD VSS} {
 }
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Every macro under M7 straps of both supplies
+set m7 [$tech findLayer M7]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach net {VDD VSS} {
+        set straps 0
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [$wire getTechLayer] ne $m7} continue
+                if {[$wire xMin] >= [$box xMin] && [$wire xMax] <= [$box xMax]
+                    && [$wire yMin] <= [$box yMin] && [$wire yMax] >= [$box yMax]} {
+                    incr straps
+                }
+            }
+        }
+        if {$straps == 0} { error "pdn: no $net M7 strap over [$inst getName]" }
+    }
+}
+puts "pdn: every macro under M7 straps of VDD and VSS"
 
 write_db $::env(PDN_ODB)
