@@ -52,35 +52,23 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Outline: 2:1 die, core inset by the margin, 52% starting utilization
-set utilization 0.52
-set row_height 0.27
-set site_width 0.054
+# Outline, fixed at the RTL freeze: the 2:1 die that 52% starting
+# utilization gave for the frozen netlist (plan, Floorplan). Utilization is
+# now measured against it.
+set die_width 361.26
+set die_height 180.63
 set margin 2.16
+set row_height 0.27
 set tap_distance 25.0
 set tap_area [master_area $tap_cell]
 set logic_area [expr {$cell_area + $scan_extra}]
-
-# Taps depend on the core and the core on the taps: a few rounds settle
-# it. Only the rows under the macro row are counted, each with two end
-# caps and a tap every 2 x tap_distance, staggered. The taps are counted
-# exactly once the rows are cut.
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_area [expr {$core_width * $core_height}]
 set ram_master [$db findMaster fakeram_256x128]
 set ram_width [um [$ram_master getWidth]]
 set ram_height [um [$ram_master getHeight]]
-set tap_count 0
-for {set round 0} {$round < 3} {incr round} {
-    set needed [expr {($logic_area + $tap_count * $tap_area + $macro_area) / $utilization}]
-    set core_height [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $needed)) / 4.0}]
-    set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-    set die_height [expr {$core_height + 2 * $margin}]
-    set core_width [expr {ceil((2.0 * $die_height - 2 * $margin) / $site_width) * $site_width}]
-    set rows [expr {int(round(($core_height - $ram_height) / $row_height))}]
-    set tap_count [expr {$rows * (2 + int(ceil($core_width / (2.0 * $tap_distance))))}]
-}
-set die_width [expr {$core_width + 2 * $margin}]
-set core_area [expr {$core_width * $core_height}]
-set used [expr {$logic_area + $tap_count * $tap_area + $macro_area}]
+set used [expr {$logic_area + $macro_area}]
 
 # Macro row: sixteen ways in facing pairs around a channel each
 set channel 9.0
@@ -91,9 +79,9 @@ set row_width [expr {7 * $pair_width + 2 * $ram_width + $channel}]
 # clearance beyond the core.
 set row_clearance 0.0
 
-puts [format "floorplan: %d cells, %.0f um2 (%d flops, +%.0f um2 as scan flops), %d taps %.0f um2, macros %.0f um2" \
-    [llength [$block getInsts]] $cell_area $flops $scan_extra $tap_count [expr {$tap_count * $tap_area}] $macro_area]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, macro row %.2f um, utilization %.1f%%" \
+puts [format "floorplan: %d cells, %.0f um2 (%d flops, +%.0f um2 as scan flops), macros %.0f um2" \
+    [llength [$block getInsts]] $cell_area $flops $scan_extra $macro_area]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, macro row %.2f um, utilization %.1f%% before taps" \
     $die_width $die_height $core_width $core_height $row_width [expr {100.0 * $used / $core_area}]]
 if {$core_width < $row_width + 2 * $row_clearance} {
     puts stderr [format "floorplan: FAIL core width %.2f um is less than the macro row %.2f um and its clearances %.2f um" \
@@ -201,6 +189,11 @@ tapcell_ripup
 set used [expr {$logic_area + $tap_count * $tap_area + $macro_area}]
 puts [format "floorplan: %d taps %.0f um2, starting utilization %.1f%% with scan flops and taps" \
     $tap_count [expr {$tap_count * $tap_area}] [expr {100.0 * $used / $core_area}]]
+# The outline was sized for 52%. Above 60% placement and the tree's
+# buffers no longer fit the plan's margins.
+if {$used / $core_area > 0.60} {
+    error [format "floorplan: starting utilization %.1f%% is over 60%% of the fixed core" [expr {100.0 * $used / $core_area}]]
+}
 
 # Channels keep no standard cells
 proc macro_box {name} {
