@@ -120,13 +120,14 @@ finish: $(BUILD)/8_final.gds
 flow-final: finish
 
 CTS_SOURCE := $(if $(wildcard flow/scan.tcl),$(BUILD)/5_scan.odb,$(BUILD)/4_place.odb)
-CTS_INPUTS := flow/cts.tcl flow/platform.tcl $(FLOW_SDC) $(CTS_SOURCE)
+CTS_INPUTS := flow/cts.tcl flow/scan_order.tcl flow/slack.tcl flow/platform.tcl $(FLOW_SDC) $(CTS_SOURCE)
 $(BUILD)/cts.md5: FORCE $(CTS_SOURCE)
 	$(call stamp,$(CTS_INPUTS),)
 $(BUILD)/6_cts.odb: $(BUILD)/cts.md5
 	SCAN_ODB=$(CTS_SOURCE) CTS_ODB=$@ REPORT_DIR=$(BUILD) \
 		$(OPENROAD) flow/cts.tcl > $(BUILD)/6_cts.log 2>&1 || { tail -20 $(BUILD)/6_cts.log; exit 1; }
-	@grep "^cts:" $(BUILD)/6_cts.log
+	@grep "^cts:\|^scan_order:" $(BUILD)/6_cts.log
+	@CHECK_ODB=$@ $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | grep "^hold_buffers:"
 
 # Scan chains, stitched on the placed database
 .PHONY: scan
@@ -142,13 +143,14 @@ $(BUILD)/5_scan.odb: $(BUILD)/scan.md5
 $(BUILD)/5_scan.v: $(BUILD)/5_scan.odb
 
 # Global routing and repair on its parasitics, judged before detailed routing
-GROUTE_INPUTS := flow/groute.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/6_cts.odb
+GROUTE_INPUTS := flow/groute.tcl flow/slack.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/6_cts.odb
 $(BUILD)/groute.md5: FORCE $(BUILD)/6_cts.odb
 	$(call stamp,$(GROUTE_INPUTS),)
 $(BUILD)/7_groute.odb: $(BUILD)/groute.md5
 	CTS_ODB=$(BUILD)/6_cts.odb GROUTE_ODB=$@ REPORT_DIR=$(BUILD) \
 		$(OPENROAD) flow/groute.tcl > $(BUILD)/7_groute.log 2>&1 || { tail -20 $(BUILD)/7_groute.log; exit 1; }
 	@grep "^route:" $(BUILD)/7_groute.log
+	@CHECK_ODB=$@ $(OPENROAD) scripts/hold_buffers.tcl 2>&1 | grep "^hold_buffers:"
 
 # Detailed routing from the guides kept in the global-routed database
 ROUTE_INPUTS := flow/droute.tcl flow/platform.tcl $(BUILD)/7_groute.odb
@@ -160,7 +162,7 @@ $(BUILD)/7_route.odb: $(BUILD)/route.md5
 	@grep "^route:" $(BUILD)/7_route.log
 
 # Timing ECO on the routed database, on extracted parasitics
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_route.odb
+ECO_INPUTS := flow/eco.tcl flow/slack.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_route.odb
 $(BUILD)/eco.md5: FORCE $(BUILD)/7_route.odb
 	$(call stamp,$(ECO_INPUTS),)
 $(BUILD)/7_eco.odb: $(BUILD)/eco.md5
@@ -169,7 +171,7 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco.md5
 	@grep "^eco:" $(BUILD)/7_eco.log
 
 # Fill, final database, DEF, netlist and GDS
-FINISH_INPUTS := flow/finish.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_eco.odb
+FINISH_INPUTS := flow/finish.tcl flow/slack.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_eco.odb
 $(BUILD)/finish.md5: FORCE $(BUILD)/7_eco.odb
 	$(call stamp,$(FINISH_INPUTS),)
 $(BUILD)/8_final.gds: $(BUILD)/finish.md5

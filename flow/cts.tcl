@@ -3,6 +3,7 @@
 # Environment: SCAN_ODB, CTS_ODB, FLOW_SDC, REPORT_DIR
 
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/slack.tcl
 
 # Corners: SS for setup, FF for hold, TT for the clock slew limit
 set corners {SS TT FF}
@@ -40,7 +41,7 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $macro_clocks] macros taken off the tree"
 
 # Trees from the west edge pins along the logic band
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
     -root_buf BUFx12f_ASAP7_75t_R \
     -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set_propagated_clock [all_clocks]
@@ -81,9 +82,9 @@ proc centre {inst} {
 
 # SRAM clocks on the register tree. Each macro gets its own buffer in the
 # logic rows at the macro edge nearest its clock pins (the south edge for
-# the turned order-table ways, the north edge for the register files), fed
-# from the input of the nearest leaf buffer so that it arrives with the
-# registers around it. The short wire to the pins is wide.
+# the turned order-table ways, the north edge for the register files), two
+# buffers below the net that feeds the nearest leaf's driver, so that it
+# arrives with the registers around it. The wires to the pins are wide.
 create_ndr -name macro_clock -width {M5 0.12 M7 0.16}
 set ndr [$block findNonDefaultRule macro_clock]
 set leaves {}
@@ -96,6 +97,7 @@ dict for {name pins} $macro_clocks {
     }
 }
 set macro_buffers {}
+set trunks {}
 dict for {name pins} $macro_clocks {
     set inst [$block findInst $name]
     set net_name [lindex $pins 0 1]
@@ -125,7 +127,30 @@ dict for {name pins} $macro_clocks {
         }
     }
     if {$nearest eq ""} { error "no leaf buffer on $net_name for $name" }
-    set source [[$nearest findITerm A] getNet]
+    # The mouth buffer takes the leaf's place one level down: a driver beside
+    # the leaf's own driver, on the same input net, feeds it. Hung on the
+    # leaf's input net directly, the mouth buffers of banks 6 and 7 loaded
+    # the end of an 80 um net and made its leaves 40 to 50 ps late (run
+    # cts-3).
+    set feeder [[[$nearest findITerm A] getNet] getFirstOutput]
+    if {$feeder eq "NULL"} { error "no driver ahead of [$nearest getName] for $name" }
+    set feeder [$feeder getInst]
+    set feeder_input [$feeder findITerm A]
+    if {$feeder_input eq "NULL"} { error "[$feeder getName] ahead of [$nearest getName] is not a buffer" }
+    if {![dict exists $trunks [$feeder getName]]} {
+        set trunk_index [dict size $trunks]
+        set driver [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] macro_clock_driver_$trunk_index]
+        lassign [$feeder getLocation] feeder_x feeder_y
+        $driver setLocation $feeder_x $feeder_y
+        $driver setPlacementStatus PLACED
+        [$driver findITerm A] connect [$feeder_input getNet]
+        set trunk [odb::dbNet_create $block macro_clock_trunk_$trunk_index]
+        $trunk setSigType CLOCK
+        $trunk setNonDefaultRule $ndr
+        [$driver findITerm Y] connect $trunk
+        dict set trunks [$feeder getName] $trunk
+    }
+    set source [dict get $trunks [$feeder getName]]
     set index [llength $macro_buffers]
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] macro_clock_buffer_$index]
     $buffer setLocation $mouth_x $mouth_y
@@ -143,7 +168,7 @@ dict for {name pins} $macro_clocks {
 global_connect
 detailed_placement
 estimate_parasitics -placement
-puts "cts: [llength $macro_buffers] macro clock buffers at the channel mouths"
+puts "cts: [llength $macro_buffers] macro clock buffers at the channel mouths, fed by [dict size $trunks] drivers"
 
 # Mean latency of a clock's registers at one corner, in ps
 proc mean_latency {clock corner} {
@@ -188,35 +213,33 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: $balance_buffers balance buffers on clk_ctl"
 
+source [file dirname [info script]]/scan_order.tcl
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Port budgets now count from the built trees
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc figures {stage} {
-    foreach corner {SS FF} {
-        set scene [sta::find_scene $corner]
-        foreach side {max min} {
-            puts [format "$stage: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner \
-                [expr {$side eq "max" ? "setup" : "hold"}] \
-                [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
-                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
-        }
-    }
-}
-figures "cts: before repair"
+slack_figures "cts: before repair" {SS FF}
 
-# Timing repair: setup first, then hold with a margin for the flat sign-off
+# Timing repair: setup first, then hold without margin, which the global
+# route stage adds on its parasitics
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 0 -max_utilization 70
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
-figures "cts"
+slack_figures cts {SS FF}
 
 # Insertion delay and skew of each clock at its registers
 foreach clock {clk clk_ctl} {

@@ -3,6 +3,7 @@
 # Environment: ROUTE_ODB, FINAL_ODB, FLOW_SDC, REPORT_DIR
 
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/slack.tcl
 
 # Corners: SS for setup, FF for hold, TT for the clock slew limit
 set corners {SS TT FF}
@@ -50,15 +51,7 @@ set ::env(EXTRACT_ODB) $final_odb
 set ::env(EXTRACT_SPEF) $final.spef
 exec openroad -no_init -no_splash -threads 8 -exit [file dirname [file normalize [info script]]]/extract.tcl >& $final.spef.log
 read_spef $final.spef
-foreach corner {SS FF} {
-    set scene [sta::find_scene $corner]
-    foreach side {max min} {
-        puts [format "finish: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner \
-            [expr {$side eq "max" ? "setup" : "hold"}] \
-            [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
-                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
-    }
-}
+slack_figures finish {SS TT FF}
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/8_final_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/8_final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_final_electrical.txt

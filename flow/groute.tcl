@@ -4,9 +4,10 @@
 # The database keeps the routing guides for detailed routing (droute.tcl).
 
 source [file dirname [info script]]/platform.tcl
+source [file dirname [info script]]/slack.tcl
 
-# Corners: SS for setup, FF for hold
-set corners {SS FF}
+# Corners: SS for setup, TT and FF for hold
+set corners {SS TT FF}
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib [concat [corner_libs $corner] $macro_libs] {
@@ -23,18 +24,6 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set start [clock seconds]
-
-proc figures {stage} {
-    foreach corner $::corners {
-        set scene [sta::find_scene $corner]
-        foreach side {max min} {
-            puts [format "$stage: %s %s worst slack %.1f ps, total negative slack %.1f ps" $corner \
-                [expr {$side eq "max" ? "setup" : "hold"}] \
-                [expr {1e12 * [sta::worst_slack_scene $scene $side]}] \
-                [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
-        }
-    }
-}
 
 # Congested cells in a report of the global router, one marker each. The
 # router writes the report only when congestion is left.
@@ -62,15 +51,13 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 set overflow [congestion_count $reports/7_congestion.rpt]
 puts "route: global route overflow in $overflow gcells"
 estimate_parasitics -global_routing
-figures "route: global route"
+slack_figures "route: global route" $corners
 if {$overflow > 0} {
     write_db $reports/7_global_route_failed.odb
     error "route: global route overflows at $overflow gcells, see 7_congestion.rpt"
 }
 
-# Repair on global-route parasitics, with the changed nets routed again.
-# Hold stays with the tree stage: here the resizer ran for over twenty
-# minutes on the 1,584 SRAM data inputs without finishing a pass.
+# Repair on global-route parasitics, with the changed nets routed again
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -80,17 +67,41 @@ repair_timing -setup -repair_tns 100 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+slack_figures "route: setup repaired" $corners
+
+# Hold on global-route parasitics, so that detailed routing starts clean.
+# The margin covers the step from these parasitics to extraction (plan,
+# Clock trees). The HB delay cells, which the platform bars with the weak
+# cells, serve here alone: one stands for two or three buffers.
+set hold_margin 8
+set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+set hold_before [llength [get_cells -quiet hold*]]
+repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+set_dont_use $hold_cells
+puts "route: [expr {[llength [get_cells -quiet hold*]] - $hold_before}] hold cells added at global route"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
 global_connect
 estimate_parasitics -global_routing
-figures "route: repaired"
+slack_figures "route: repaired" $corners
 
-# Detailed routing goes ahead only with setup within 5% of the period
+# Detailed routing goes ahead only with setup within 5% of the period and
+# hold nearly met
 set setup_floor -55.0
+set hold_floor -5.0
 set setup_worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+set hold_worst 1e9
+foreach corner $corners {
+    set hold_worst [expr {min($hold_worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+}
 set overflow [congestion_count $reports/7_congestion_repair_timing.rpt]
-if {$overflow > 0 || $setup_worst < $setup_floor} {
+if {$overflow > 0 || $setup_worst < $setup_floor || $hold_worst < $hold_floor} {
     write_db $reports/7_global_route_failed.odb
-    error [format "route: stopped at global route, overflow %d gcells, SS setup %.1f ps" $overflow $setup_worst]
+    error [format "route: stopped at global route, overflow %d gcells, SS setup %.1f ps, hold %.1f ps" \
+        $overflow $setup_worst $hold_worst]
 }
 
 # Antennas. The kit's LEF has no antenna rules, so this finds nothing

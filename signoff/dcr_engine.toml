@@ -124,7 +124,7 @@ reason = "scan flops are swapped in and the chains stitched after global placeme
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
-reason = "scan lockup latches between the clk and clk_ctl flops of six chains"
+reason = "scan lockup latches where a scan chain passes from the clk flops to the clk_ctl flops"
 
 # Inputs that the specification leaves unread (Interface, Record formats:
 # fields not listed are ignored on input; Registers: every access is 32 bits
