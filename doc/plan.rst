@@ -475,13 +475,26 @@ Every flop becomes a scan flop, in 16 chains balanced to within one flop. With
 about 11,000 flops a chain holds about 690 and shifts in 3.5 us. In
 ``shift`` mode ``scan_en`` is 1 and both clock ports carry the 200 MHz test
 clock (5.0 ns). The scan ports stand in the RTL, with ``scan_out`` tied low
-until the flow stitches the chains after placement, and chains are ordered by
-placement.
+until the flow stitches the chains after placement.
+
+The chains are stitched twice. The scan stage stitches them by location so
+that placement sees them, and the tree stage stitches them again once the
+leaf clusters and their arrival times are known (``flow/scan_order.tcl``).
+The flops are cut into 16 tiles of equal count, four rows of four, keeping
+each leaf cluster whole where a cut allows, and each tile is a chain. A
+chain visits its clusters from the latest-clocked to the earliest (fast
+corner), nearest neighbour within a cluster, so a link that leaves its
+cluster always launches later than it captures. Such a link gives up at
+most the tree's skew of setup, which the 5 ns shift period and the 1.1 ns
+functional period both cover. The first order, by location alone, joined
+neighbouring clusters clocked up to 74 ps apart and took 4,912 hold buffers
+on SI pins; the tree order leaves 46 (run ``cts-3``).
 
 The ``SDFH`` scan flops have only QN, so the data inverts at every flop and
-the scan shift simulation expects that. A chain that passes from the ``clk``
-tree to the ``clk_ctl`` tree, or back, gets a lockup latch at that point,
-since the two trees differ in insertion delay in shift mode. The clock gates
+the scan shift simulation expects that. The ``clk_ctl`` flops sit at the
+west edge and end their chain, behind a lockup latch on the ``clk`` side,
+since the two trees differ in insertion delay in shift mode. The latch
+opens on a falling ``clk`` edge, which no ``clk_ctl`` edge meets. The clock gates
 take ``scan_en`` as their test enable, so gated flops shift with the others.
 
 No tester figure is given for the scan ports, so half of the 5.0 ns period
@@ -493,61 +506,75 @@ edge.
 Power grid
 ----------
 
-The chip grid reaches the block as M7 strap pins, and the IR analysis feeds
-from them. The limit is 3% of the 0.7 V supply, 21 mV, on each rail. The block
-is a single level, so the whole 21 mV is ours, measured from the pins.
+The chip grid reaches the block as M7 strap pins, and sign-off's IR analysis
+feeds each rail from them. The limit is 3% of the 0.7 V supply, 21 mV, on
+each rail, and it covers the chip grid's own drop to the pins as well as
+ours, so we keep the block well under it.
 
-The load is the SRAM figure that the analysis takes, 16 x 3.0 mW for the ways
-and 4 x 1.8 mW for the register files, 55.2 mW, and about 60 mW of logic.
-The logic figure is an estimate until the workload's activity gives the real
-one. The 115 mW draw 165 mA, and we plan each rail for 170 mA. The logic
-averages 2.8 uA/um2 over the logic band, and the centre and the bank mouths
-are denser than the rest. A way draws 4.3 mA over its 16.72 x 84 um.
+The current is set by the SRAMs. Sign-off's IR analysis loads each register
+file with 6.8 mW and each way with 5.6 mW on the workload, more than the
+1.8 and 3.0 mW that the specification's power figures give for the macros
+alone, and we size for the larger figures: 9.7 mA in a register file's
+8.36 x 33.6 um and 8.1 mA in a way's 16.72 x 84 um, about 35 and 6 uA/um2,
+against about 1.5 uA/um2 for the logic (144 mW in all at TT, run
+``release-1``). The first grid, one mesh sized for a uniform 2.9 uA/um2,
+dropped 161 mV at the register files, where only three M5-M6 vias and no
+M7 strap reached each of them (run ``release-1``).
 
-The grid as built (``flow/pdn.tcl``) is a mesh of one VDD and VSS pair at
-each pitch.
+An SRAM's supply is a set of horizontal M4 stripes at 0.768 um. Each macro
+gets a grid of its own that carries the current up to M7 in full stacks:
+M5 straps at 2.7 um across the stripes, M6 straps at 5.4 um across the M5
+straps, and the core's M7 straps over it. The core mesh sets its M7 and M6
+pitch to 10.8 um, so that every macro, the 8.36 um register files included,
+has an M7 pair over it (``flow/pdn.tcl`` checks this) and no M6 strap runs
+more than 5.4 um to M7. M6 and M7 cross the channels, and only M5 stays
+out of them, since the way pins turn down the channel on M5.
 
 =======  ========  =========  ============================================
 Layer    Width     Pitch      Where
 =======  ========  =========  ============================================
 M1, M2   0.018 um  0.54 um    cell rails, logic band
-M5       0.12 um   10.8 um    logic band; over every way, to reach its M4
-                              supply stripes
-M5       0.12 um   2.7 um     over each register file, which is narrower
-                              than the logic band's pitch
-M6       0.288 um  21.6 um    whole core, outside the channels
-M7       0.288 um  21.6 um    whole core, outside the channels; block pins
+M5       0.12 um   10.8 um    logic band, outside the channels
+M5       0.12 um   2.7 um     over each SRAM
+M6       0.288 um  10.8 um    whole core
+M6       0.288 um  5.4 um     over each SRAM
+M7       0.288 um  10.8 um    whole core; block pins, 33 a rail
 =======  ========  =========  ============================================
 
-No strap enters a channel: the channels are blocked on M5 to M7 while the
-grid is drawn. Vias between M6 and M7 take a cut pitch of 0.34 x 0.08 um,
-since the default array breaks the kit's V6 spacing.
+The pitch is the pitch of one VDD and VSS pair. Vias between M6 and M7 take
+a cut pitch of 0.34 x 0.08 um, since the default array breaks the kit's V6
+spacing. The macro grids keep a halo of 0.5 um, half the rows' clearance:
+with 1 um, the core's M5 straps stopped one rail short of every macro and
+the last rail under the macro row fed sideways (21.7 mV on VSS, run
+``ir-1``).
 
-The drop adds up layer by layer. A strap fed at both ends drops J x (strip
-it collects) x (ohms a micron) x span^2 / 8, and at the mean density of 2.9
-uA/um2 that gives 0.3 mV in the rails, 7.2 mV in the M5 straps, 5.0 mV in
-the M6 straps and about 1 mV in the via stacks, 13.5 mV or 1.9% of the
-supply. At twice the mean density, which the centre and the bank mouths may
-reach, the same sum is about 27 mV, over the 21 mV limit. A grid with M6 at
-half the pitch and wider M6 and M7 straps (0.544 um) would bring the dense
-spots to about 11 to 13 mV, at the cost of about 12% of the M6 tracks in the
-logic band. Which one is needed is decided by sign-off's IR analysis with the
-workload's power.
+For a register file, the drop adds up from its M4 stripes: about 0.1 mV in
+132 V4 cuts, 1.4 mV in its three M5 straps between M6 feeds 5.4 um apart
+(96 uA a micron each, 3.86 ohm/um), some 6 mV in 18 single V5 cuts, and 4
+mV in six M6 straps that each carry 1.6 mA to the M7 pair above. A way
+spreads its 8.1 mA over six M5 straps, 16 M6 straps and two M7 pairs, about
+a third of that. The logic band, at about 1.5 uA/um2, drops under 1 mV in
+the rails and some 3 mV in the M5 and M6 mesh at 10.8 um.
 
-Sign-off's analysis of the first full pass (run ``release-1``, 144.2 mW at
-TT on the workload, fed at the 19 M7 pin shapes of each rail) found 23.1%
-on VDD and 22.7% on VSS, far over the 3% limit. The peak is at the supply
-nodes of the four exposure register files (121 to 161 mV); the standard
-cells see 5.9 mV at the median, 10.7 mV at the 90th percentile and 58.4 mV
-at worst, beside the register files, and the order-table ways 15 to 28 mV.
-The mesh over most of the logic band is near its estimate. A probe of the
-final database finds, over a register file, 132 vias from its M4 pin
-stripes up to the M5 straps but only 3 from M5 up to M6 and a single M6
-strap, so its 2.6 mA climb through a few cuts (``scripts/grid_vias.tcl``).
-A way gets one or two M5 straps (109 or 218 M4-M5 vias), which alone does
-not explain why every way 0 drops 24 to 28 mV and every way 1 15 to 17 mV.
-Denser M6 over the macros, or M5 straps that join the logic band's mesh,
-are the grid's open work.
+Sign-off's ``ir`` check on the release-1 layout with this grid drawn over it
+(run ``ir-2``) gives:
+
+==================  ============  ============
+Node                VDD           VSS
+==================  ============  ============
+register files      9.7 mV        8.0 mV
+ways                1.5 mV        1.5 mV
+cells, median       1.5 mV        1.5 mV
+cells, 99th pct     4.5 mV        4.6 mV
+cells, worst        15.4 mV       14.6 mV
+check               2.20%         2.09%
+==================  ============  ============
+
+The worst cells are clock buffers at the end of the rows west of a
+register file (x = 251 um), where the rails reach one M5 strap only. The
+block takes 2.2% of the 3%, which leaves 0.8%, about 5.6 mV, for the chip
+grid's drop to the M7 pins. The chip grid has no metal above M7, so it
+joins the block's straps at their ends on the north and south edges.
 
 Floorplan
 ---------
@@ -649,11 +676,12 @@ spans 111.5 um and is centred in its third of the edge, which is 117.5 um
 wide.
 
 The west edge carries 145 pins on M4 in its lower half, at 0.48 um (10 M4
-tracks), which makes a span of 69 um. From the south they are ``rst_n``, the
-AXI4-Lite channels in the order of write address, write data, write response,
-read address and read data (each bus LSB first, then valid and ready), then
-``rst_ctl_n``, ``clk_ctl`` and ``clk``, then ``scan_en``, ``scan_in[0]`` to
-``scan_in[15]`` and ``scan_out[0]`` to ``scan_out[15]``.
+tracks), which makes a span of 69 um. From the south they are ``rst_n``, ``clk``,
+``clk_ctl`` and ``rst_ctl_n``, the three AXI ready outputs, then the
+AXI4-Lite channels in the order of write address, write data, write
+response, read address and read data (each bus LSB first, then valid and
+ready), then ``scan_en``, ``scan_in[0]`` to ``scan_in[15]`` and
+``scan_out[0]`` to ``scan_out[15]``.
 
 Budgets
 -------

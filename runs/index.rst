@@ -24,6 +24,8 @@ groute-2          a841575  grt    -4.8      -10.4     -27.7  0         n/m     n
 route-2           a841575  route  -22.7     -132.2    -25.9  0         0       n/m     n/m
 release-1         a841575  final  +6.8      0.0       -26.6  0         0       77,738  10,867
 rtl-1             a841575  synth  n/m       n/m       n/m    n/m       n/m     61,650  8,359
+ir-1              a841575  final  n/a       n/a       n/a    n/a       n/a     n/a     n/a
+ir-2              a841575  final  n/a       n/a       n/a    n/a       n/a     n/a     n/a
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -48,3 +50,7 @@ the memory passes (``rtl-1.rst``). Its cells and area are the standard
 cells of the synthesised netlist, against 62,137 cells and 8,418 um2 from
 the earlier script. Sign-off's ``rtl`` check, on that netlist linked into
 an unplaced database, matches every register and ``ce_in`` pin.
+
+ir-1 and ir-2 are sign-off's ``ir`` check alone on release-1's routed
+database with the new grid drawn over it (``ir-1.rst``): 2.19% and 3.10%
+with a macro halo of 1 um, 2.20% and 2.09% (VDD and VSS) with 0.5 um.
