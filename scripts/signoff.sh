@@ -28,8 +28,9 @@ if ! make finish views; then
 fi
 note "build: GDS and views written"
 
-# signoff, every check
-signoff run $CONFIG -j $JOBS --out $OUT/full -v > $OUT/full.out 2>&1
+# signoff, every check. The run records its figures in runs/signoff.csv,
+# which is committed from the release run.
+signoff run $CONFIG -j $JOBS --out $OUT/full --record -v > $OUT/full.out 2>&1
 verdict=$(tail -1 $OUT/full.out)
 note "signoff: $verdict"
 if ! echo "$verdict" | grep -qE '^SIGNOFF (PASS|OPEN) '; then
