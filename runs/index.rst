@@ -26,6 +26,8 @@ release-1         a841575  final  +6.8      0.0       -26.6  0         0       7
 rtl-1             a841575  synth  n/m       n/m       n/m    n/m       n/m     61,650  8,359
 ir-1              a841575  final  n/a       n/a       n/a    n/a       n/a     n/a     n/a
 ir-2              a841575  final  n/a       n/a       n/a    n/a       n/a     n/a     n/a
+cts-3             a841575  cts    -1.3      -5.9      -2.2   n/m       n/m     n/m     n/m
+groute-3          a841575  grt    -1.2      -2.2      +4.0   0         n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -54,3 +56,8 @@ an unplaced database, matches every register and ``ce_in`` pin.
 ir-1 and ir-2 are sign-off's ``ir`` check alone on release-1's routed
 database with the new grid drawn over it (``ir-1.rst``): 2.19% and 3.10%
 with a macro halo of 1 um, 2.20% and 2.09% (VDD and VSS) with 0.5 um.
+
+cts-3 is trial b of ``cts-3.rst`` (chains ordered by the tree, mouth
+buffers on their own drivers), and groute-3 the global route of trial a
+with hold repaired on its parasitics (``groute-3.rst``), both on
+release-1's placement. Hold is at FF after each stage's repair.
