@@ -106,8 +106,9 @@ flow runs keep their records in ``runs/``.
        scan-mapped netlist with taps. Pairs abut back to back with 9 um
        channels, and the sizing script fails when the core is narrower than
        the row. Utilization is never changed to make room.
-     - Floorplan sizing check, which fails on a too-narrow outline and
-       prints the widths and the utilization, and its run record.
+     - Floorplan sizing check and its run record. Since the outline was
+       fixed at the RTL freeze, the floorplan fails above 60% starting
+       utilization, and CI gives it a netlist with every cell twice.
    * - 8
      - An 8 um channel mouth has about 385 usable tracks on M3, M5 and M7,
        while a pair has 256 read data nets and about 140 request nets.

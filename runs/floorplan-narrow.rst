@@ -5,7 +5,10 @@ The floorplan sizes a 2:1 outline at 52% from the scan-mapped cell area, the
 taps and the macros, and must refuse an outline narrower than the macro row
 (design review, finding 7). It was run on a netlist that has the block's
 ports and its 20 macros and nothing else, written by
-``tests/cases/macro_only_netlist.py``. CI repeats this run at every landing.
+a script since removed. CI repeated this run at every landing until the
+outline was fixed at the RTL freeze. Since then the floorplan must refuse
+a netlist with every standard cell twice (``tests/cases/doubled_logic_netlist.py``),
+which needs 66.3% of the fixed core against the 60% allowed.
 
 ::
 

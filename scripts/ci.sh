@@ -55,15 +55,15 @@ floorplan_check_fails_on_bad_input() {
     return 0
 }
 
-# The sizing script must refuse an outline narrower than the macro row
-floorplan_sizing_fails_on_bad_input() {
-    python3 tests/cases/macro_only_netlist.py build/flow/1_synth.v $OUT/macro_only.v || return 1
-    if SYNTH_NETLIST=$OUT/macro_only.v FLOOR_ODB=$OUT/macro_only.odb FLOW_SDC=constraints/func.sdc STACK_DIR=build/stack \
+# The floorplan must refuse a netlist that overfills the fixed outline
+floorplan_utilization_fails_on_bad_input() {
+    python3 tests/cases/doubled_logic_netlist.py build/flow/1_synth.v $OUT/doubled_logic.v || return 1
+    if SYNTH_NETLIST=$OUT/doubled_logic.v FLOOR_ODB=$OUT/doubled_logic.odb FLOW_SDC=constraints/func.sdc STACK_DIR=build/stack \
         openroad -no_init -no_splash -threads 2 -exit flow/floorplan.tcl; then
-        echo "the floorplan took a macro-only netlist"
+        echo "the floorplan took a netlist with every cell twice"
         return 1
     fi
-    grep -q "FAIL core width" $OUT/floorplan_sizing_bad_input.log
+    grep -q "starting utilization .* is over 60% of the fixed core" $OUT/floorplan_utilization_bad_input.log
 }
 
 # Each own check must fail on its bad input, or it proves nothing
@@ -122,7 +122,7 @@ tail -3 $OUT/early.out
 step floorplan floorplan_check
 grep "^check:" $OUT/floorplan.log
 step floorplan_bad_input floorplan_check_fails_on_bad_input
-step floorplan_sizing_bad_input floorplan_sizing_fails_on_bad_input
+step floorplan_utilization_bad_input floorplan_utilization_fails_on_bad_input
 step slvt_share scripts/slvt_share build/flow/4_place.odb
 
 # Scan stage, and the shift simulation on its netlist beside the cut chain
