@@ -93,7 +93,9 @@ flow runs keep their records in ``runs/``.
      - Each way gets its own buffer at the mouth. The M7 leaf could not be
        forced on one net, and the first tree left 163 to 165 ps at TT (run
        ``cts-1``), so the ways now stand upside down (R180 and MX) with the
-       clock pin 0.4 um from the mouth buffer.
+       clock pin 0.4 um from the mouth buffer. The mouth buffers hang on
+       drivers of their own beside the leaf drivers, so that no leaf net
+       carries them (run ``cts-3``).
      - Clock tree run record (slew at every SRAM and register-file clock
        pin) and sign-off's ``clocks`` check.
    * - 7
@@ -116,7 +118,10 @@ flow runs keep their records in ``runs/``.
      - high
      - Only the read data use the mouth. Address, write data and enables run
        north over the pair and turn into the channel on M6 at their pin rows.
-       Grid straps stay out of the channels.
+       M5 straps stay out of the channels. M6 and M7 straps cross them at
+       10.8 um since the grid was redrawn for the SRAMs' current (run
+       ``ir-2``), and global route still has no overflow (run
+       ``release-2``).
      - Global route run record (congestion map at the mouths).
    * - 9
      - One lost report blocks its order until a core reset. The order

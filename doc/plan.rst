@@ -310,12 +310,57 @@ buffer never holds back the streams.
 16-bit age stamp and its flags) and a 48-bit compare, about 66 um2 with scan
 flops. The first full synthesis with 16 entries gave 56,069 cells, and the
 first placement 60,095, of which the parking buffer alone took about 10,300
-cells. The planned size is about 48,000 placed cells, so ``PARK_ENTRIES`` is
-set to 8, the smallest accepted size, which comes nearest. The block then
-places with about 61,600 cells and 3,400 taps (run ``place-3`` in ``runs/``),
-still about 28% over the plan. The excess is in the write buffers, the
-output FIFO and the two 32 x 24 lanes, none of which can shrink without
-losing a function.
+cells. ``PARK_ENTRIES`` is therefore 8, the smallest accepted size.
+
+The first plan gave the block about 48,000 placed cells. That figure was
+low for two reasons. It counted the logic at roughly the cell count of an
+older library, while ASAP7 maps the same function to more, smaller cells
+(the 128 x 24 multiplier alone is a quarter of the logic), and it left out
+what the flow adds after synthesis: taps, the placer's repair buffers, the
+clock trees and hold cells. The corrected plan counts each part at the
+frozen RTL.
+
+The synthesised netlist has 61,650 standard cells (run ``rtl-1``). A
+hierarchical synthesis of the same RTL, which cannot optimise across module
+boundaries and so gives 71,534 cells in all, shows where they go:
+
+====================  ===========  ======  ==========  ======================
+Unit                  Std cells    Flops   Area (um2)  Macros
+====================  ===========  ======  ==========  ======================
+u_multiplier          19,688       381     2,185       none
+u_table (8 banks)     18,201       4,957   2,890       16 ways
+u_update              8,282        1,811   1,077       none
+u_park                7,971        1,215   1,034       none
+u_output              5,886        2,064   964         none
+u_exposure            4,090        323     447         4 register files
+u_control_core        2,774        349     321         none
+u_order_input         1,433        265     178         none
+u_report_input        1,433        265     178         none
+u_arbiter             1,268        179     158         none
+u_control             429          120     58          none
+u_init, top           79           10      9           none
+====================  ===========  ======  ==========  ======================
+
+To these the flow adds the parts below, with the counts that closure
+expects. The taps and the placer's buffers are those of release-1, the
+tree's cells those of the release-1 tree, and the hold cells what the
+tree-ordered scan chains and the global-route repair left on release-1's
+placement (trial ``groute-3``).
+
+====================================  ========
+Part                                  Cells
+====================================  ========
+synthesised logic                     61,650
+taps and end caps                     2,870
+placement and port repair buffers     5,400
+clock buffers and dummy loads         2,800
+hold cells                            2,200
+total                                 about 75,000
+====================================  ========
+
+The hold cells are the part that closure can still shrink. The rest follows
+from the function and the library, and nothing is padded or cut to meet a
+count.
 
 Output buffer and credits
 -------------------------
@@ -453,9 +498,14 @@ The SRAM clock pins are taken off the macro tree and hung on the register
 tree, so that the ways and register files are clocked like the registers that
 talk to them. The ways stand upside down (see Macro row), so a way's clock pin
 is on M4 0.4 um above the macro's south edge, at the channel mouth. Each way
-gets its own buffer in the top logic row under its clock pin, fed from the
-input of the nearest leaf buffer, and a short leaf to the pin with a wide
-rule on M5 and M7. A register file's clock pins are at its north end, under
+gets its own buffer in the top logic row under its clock pin, and a short
+leaf to the pin with a wide rule on M5 and M7. The mouth buffer stands in
+for a leaf buffer: a driver placed beside the nearest leaf's own driver, on
+the same input net, feeds the mouth buffers of that neighbourhood, so an
+SRAM sees as many buffers as a register and no leaf net carries their
+load. Hung on the leaf's input net instead, the mouth buffers of banks 6
+and 7 loaded the far end of an 80 um net, and that net's leaves and ways
+came 40 to 50 ps late (run ``cts-3``). A register file's clock pins are at its north end, under
 the mouth gap, so its buffer stands in the rows above it. The first tree,
 with the ways upright and the clock pin 84 um up the channel, gave 163 to
 165 ps of slew at TT and clocked the ways about 150 ps late (runs ``cts-1``
@@ -467,6 +517,29 @@ The ``clk_ctl`` tree is small (the AXI slave and the control half) and
 would arrive early, so it is balanced to the insertion delay of the ``clk``
 tree, and the two stay edge-aligned at the registers. What remains between
 them is timed like any skew, both ways.
+
+Skew
+~~~~
+
+The skew target follows from hold. Two flops on one leaf, with the first's
+QN wired straight to the second's D or SI, have 23 to 41 ps of hold slack
+at FF: 36 to 50 ps of clock to QN against 1 to 5 ps of hold time and 8 ps
+of uncertainty (run ``cts-3``). Such a link between two leaves survives up
+to about 20 ps of skew at FF without a hold cell. We therefore aim for 20
+ps over all ``clk`` registers at FF, which is about 25 ps at TT and 35 ps
+at SS, where every delay is longer.
+
+The tree misses this target. The closing run's tree (run ``release-2``)
+gives 82.0 ps at SS, 57.1 ps at TT and 49.3 ps at FF over 11,724
+registers. Two causes are known. The groups behind clock gates get a
+subtree under the gate and arrive early or late as a group (the parking
+buffer's gates early, the write-buffer gates late), and the sparse logic
+under banks 6 and 7 hangs on leaves fed by one long net. The tree
+builder's ``-balance_levels`` changed no arrival, and feeding the mouth
+buffers from their own drivers took the TT skew from 61.2 to 46.3 ps on
+release-1's placement (run ``cts-3``). The rest is left to hold repair:
+the chains are ordered so that their links need no hold cells, and the
+functional paths that cross the skew get hold cells at global route.
 
 Test
 ----
@@ -699,10 +772,10 @@ reset to ready         228 ps for ``rst_n`` to ``report_ready``, about 240 um
 latency                11 cycles of the 12 allowed
 throughput             one record per cycle, with 3 bank credits against a
                        9-cycle loop and 16 output credits against 12
-power                  55.2 mW of SRAMs and about 60 mW of logic (estimate),
-                       170 mA a rail at 0.7 V
-IR drop                10.8 to 13.2 mV of 21 mV a rail at twice the average
-                       logic density
+power                  144 mW at TT on the workload, 117 mW of it in the
+                       SRAMs as sign-off loads them (run ``release-1``)
+IR drop                at most 21 mV a rail with the chip grid's share; the
+                       block's own grid 15.4 mV at worst (run ``ir-2``)
 SLVT                   at most 28% of instances, with RVT as the primary
                        flavour, and LVT and SLVT where the timing needs them
 utilization            52% at the start, measured with scan flops and taps

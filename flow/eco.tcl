@@ -123,6 +123,23 @@ proc hold_path_cells {margin} {
     return [lsort -unique $names]
 }
 
+# Endpoints short of the hold margin at any corner, with their worst slack
+proc hold_endpoints {margin} {
+    set worst {}
+    foreach corner $::corners {
+        set path $::reports/7_eco_hold_endpoints_$corner.txt
+        report_checks -path_delay min -scenes $corner -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $margin -format end -digits 2 > $path
+        foreach line [split [read_file $path] \n] {
+            if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival pin_slack]} {
+                if {$pin_slack >= $margin} continue
+                if {![dict exists $worst $pin] || $pin_slack < [dict get $worst $pin]} { dict set worst $pin $pin_slack }
+            }
+        }
+    }
+    return $worst
+}
+
 # Pins over their slew limit, from the checker's violator list
 proc slew_violators {} {
     set path $::reports/7_eco_slew.txt
@@ -221,7 +238,85 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
         if {[llength $swapped] == 0} break
     }
 
-    write_db $::env(ECO_ODB)
+    # Hold that the flavours leave: a delay cell in front of each endpoint,
+    # from the net that feeds it, placed beside its driver for an SRAM pin
+    # (the channels take no cells) and beside the endpoint otherwise. Only
+    # the new cells move in legalisation. The changed nets and the nets of
+    # every cell within 2 um of a new cell lose their wires and are routed
+    # again: the router found no access point on untouched pins beside new
+    # cells in release-1 (DRT-1231).
+    set endpoints [hold_endpoints $hold_margin]
+    if {[dict size $endpoints] == 0} {
+        write_db $::env(ECO_ODB)
+    } else {
+        set before {}
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] 1
+            if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+        }
+        global_route -start_incremental
+        set delay_master HB4xp67_ASAP7_75t_R
+        set touched {}
+        set added 0
+        dict for {pin_name pin_slack} $endpoints {
+            lassign [split_pin $pin_name] inst_name term_name
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { puts "eco: no instance $inst_name"; continue }
+            set iterm [$inst findITerm $term_name]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {[[$inst getMaster] isBlock] && $driver ne "NULL"} {
+                set box [[$driver getInst] getBBox]
+            } else {
+                set box [$inst getBBox]
+            }
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            dict set touched [$net getName] 1
+            insert_buffer -net [$net getName] -load_pins [get_pins [db_name $pin_name]] \
+                -buffer_cell $delay_master -location [list $x $y] \
+                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+            incr added
+        }
+        puts "eco: $added delay cells at [dict size $endpoints] hold endpoints"
+        detailed_placement
+        set new_cells {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+            if {![dict exists $before [$inst getName]]} { lappend new_cells $inst }
+        }
+        check_placement -verbose
+        set near [expr {2 * [$block getDefUnits]}]
+        foreach cell $new_cells {
+            set box [$cell getBBox]
+            foreach inst [$block getInsts] {
+                set other [$inst getBBox]
+                if {[$other xMax] < [$box xMin] - $near || [$other xMin] > [$box xMax] + $near} continue
+                if {[$other yMax] < [$box yMin] - $near || [$other yMin] > [$box yMax] + $near} continue
+                if {[[$inst getMaster] isBlock]} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+                }
+            }
+        }
+        foreach name [dict keys $touched] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        puts "eco: [dict size $touched] nets to route again"
+        global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+        global_connect
+        detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        set violations 0
+        if {[file exists $reports/7_eco_drc.rpt]} {
+            set violations [regexp -all -line {^violation type} [read_file $reports/7_eco_drc.rpt]]
+        }
+        puts "eco: $violations DRC violations after the ECO route"
+        write_db $::env(ECO_ODB)
+        extract $::env(ECO_ODB) $reports/7_eco.spef
+    }
     slack_figures "eco: after the ECO" $corners
     report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold.txt
     report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup.txt
