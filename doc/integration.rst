@@ -9,11 +9,10 @@ test the block. What is seen at the ports is specified in *Interface of the
 drop-copy reconciliation engine*, and how the block is built in *Drop-copy
 reconciliation engine*.
 
-Every figure names the run that made it. The current views come from run
-``release-1``, which is not signed off: hold at TT and FF and the static IR
-drop are open (see Open items). The figures that those items move, mainly the
-supply pins, the IR share and the clock figures, will be replaced by those of
-the run that closes them.
+Every figure names the run that made it. The figures are those of run
+``release-2``, the last whole build from a clean clone (commit 437647f),
+unless a line names another run. The release record (``runs/release-1.0.rst``)
+says which run the views of release 1.0 come from and what it changed.
 
 Outline
 -------
@@ -36,7 +35,7 @@ Signal pins
 -----------
 
 Signal pins stand on two edges only. Coordinates are pin centres in um from
-the lower left corner of the die (run ``release-1``, read from the final
+the lower left corner of the die (run ``release-2``, read from the final
 database).
 
 =====  =====  ================  ========  =====  =========================
@@ -100,49 +99,39 @@ West edge, south to north  Dir   y (um)
 Supply pins and IR drop
 -----------------------
 
-``VDD`` and ``VSS`` are the block's M7 grid straps, brought out as pins. Each
-rail has 19 shapes, 0.288 um wide and running north-south at a pitch of 21.6
-um. The ``VSS`` strap of each pair lies 0.384 um west of its ``VDD`` strap.
-The figures are those of run ``release-1``, whose grid is being reworked.
-
-=============================  ============================  =============
-``VDD`` at x = 6.4 + k x 21.6  y (um)                        Shapes a rail
-=============================  ============================  =============
-k = 0, 2, 4, 6, 8, 14, 16      2.151 to 178.479              7
-k = 10, 12                     2.151 to 49.944 and 83.688    4
-                               to 178.479, with a gap over
-                               the register files
-k = 1, 3, 5, ... 15            2.151 to 94.368, ending at    8
-                               the macro row
-=============================  ============================  =============
+``VDD`` and ``VSS`` are the block's M7 grid straps, brought out as pins.
+Each rail has 33 shapes, 0.288 um wide, running north-south over the whole
+core from y = 2.151 to 178.479 um at a pitch of 10.8 um. ``VDD`` lies at
+x = 6.4 + k x 10.8 um (k = 0 to 32, left edges), and each ``VSS`` strap lies
+0.384 um west of its ``VDD`` strap. The pitch is set so that every SRAM,
+the 8.36 um register files included, has a pair of straps over it
+(specification, Power grid).
 
 The stack has nothing above M7, so the chip grid joins these straps on M7 at
-their ends. The north ends of 9 shapes a rail lie at y 178.479, 2.15 um
-inside the north edge. The south ends lie at y 2.151 under the abstract's
-blockage and face the abutting message router.
+their ends. Every strap reaches y = 178.479, 2.15 um inside the north edge,
+and y = 2.151 at the south, where the block abuts the message router.
 
 The limit is 3% of the 0.7 V supply, 21 mV, on each rail, and the block's
 drop and the chip grid's drop add. Sign-off's ``ir`` check (static, on the
 workload's power at TT) holds every M7 pin shape at the supply along its
-whole length. Its figure therefore contains the drop from the M7 pins down to
-the cells and macros (the vias, the M6 and M5 straps, the macros' M4 stripes
-and the rails), and nothing of the chip grid or of the drop along the M7 pins
-themselves. The chip must keep its own drop to every point of the M7 pins
-within what the block's figure leaves of the 21 mV.
+whole length. Its figure therefore contains the drop from the M7 pins down
+to the cells and macros (the vias, the M6 and M5 straps, the macros' M4
+stripes and the rails), and nothing of the chip grid or of the drop along
+the M7 pins themselves. The chip must keep its own drop to every point of
+the M7 pins within what the block's figure leaves of the 21 mV.
 
 ==============================  ===============  ===============  =========
 Figure                          ``VDD``          ``VSS``          Run
 ==============================  ===============  ===============  =========
 limit                           21 mV (3%)       21 mV (3%)
-block, sign-off ``ir``          161 mV (23.1%)   159 mV (22.7%)   release-1
-left for the chip to the pins   none             none             release-1
+block, sign-off ``ir``          9.0 mV (1.28%)   9.5 mV (1.35%)   release-2
+left for the chip to the pins   12.0 mV (1.72%)  11.5 mV (1.65%)  release-2
 ==============================  ===============  ===============  =========
 
-In ``release-1`` the block alone is far over the limit, at the supply nodes of
-the exposure register files, so it leaves the chip nothing. The block drew
-144.2 mW at TT on the workload, 206 mA a rail. Its standard cells see 58.4 mV
-at worst and 5.9 mV at the median, and the order-table ways 15 to 28 mV. The
-macro power rests on the kit's typical-only SRAM views and is an estimate.
+The block drew 143.6 mW at TT on the workload, about 205 mA a rail. The
+worst nodes are clock buffers at the row ends beside the register files
+(x = 251 um). The macro power rests on the kit's typical-only SRAM views
+and is an estimate.
 
 Clocks
 ------
@@ -162,25 +151,25 @@ Insertion delay
 The table gives the arrival of the rising edge from the clock pin to the
 clock pins of the registers (11,721 on ``clk``, 100 on ``clk_ctl``), of the
 16 order-table ways and of the four register files (write and read clock),
-on the final database of run ``release-1`` with its extracted parasitics and
+on the final database of run ``release-2`` with its extracted parasitics and
 the functional constraints, one corner's Liberty a session. Each value lies
 midway between the early and late arrival under the 5% derates.
 
 ======  ===========  ==============  ========  =========  ========
 Corner  Clock        Sinks           Min (ps)  Mean (ps)  Max (ps)
 ======  ===========  ==============  ========  =========  ========
-SS      ``clk``      registers       394.7     425.2      473.4
-SS      ``clk``      ways            415.4     437.1      469.7
-SS      ``clk``      register files  433.7     438.4      444.8
-SS      ``clk_ctl``  registers       412.7     420.1      430.2
-TT      ``clk``      registers       296.3     317.3      357.8
-TT      ``clk``      ways            305.6     324.1      354.3
-TT      ``clk``      register files  318.5     321.9      327.0
-TT      ``clk_ctl``  registers       287.2     293.6      300.7
-FF      ``clk``      registers       235.9     256.1      291.3
-FF      ``clk``      ways            244.3     260.8      288.5
-FF      ``clk``      register files  254.4     257.4      262.1
-FF      ``clk_ctl``  registers       215.8     222.3      227.9
+SS      ``clk``      registers       375.7     413.9      449.3
+SS      ``clk``      ways            414.5     424.6      445.2
+SS      ``clk``      register files  401.6     418.5      435.2
+SS      ``clk_ctl``  registers       398.8     414.8      420.9
+TT      ``clk``      registers       282.3     308.2      335.5
+TT      ``clk``      ways            306.7     314.6      332.7
+TT      ``clk``      register files  296.3     308.0      319.7
+TT      ``clk_ctl``  registers       278.7     290.1      294.3
+FF      ``clk``      registers       228.0     248.4      270.8
+FF      ``clk``      ways            246.4     253.2      269.5
+FF      ``clk``      register files  237.5     246.6      255.7
+FF      ``clk_ctl``  registers       210.2     219.7      223.3
 ======  ===========  ==============  ========  =========  ========
 
 When the chip balances its clock trees, each clock pin of the block is a sink
@@ -193,27 +182,27 @@ needs no separate latency.
 Skew between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block the ``clk_ctl`` tree is balanced to the ``clk`` tree, and
-the 5 to 34 ps left between their means is timed like any skew. What the
-chip adds between the two pins comes out of the slack of the paths that
-cross between the clocks. A ``clk_ctl`` edge that comes late takes from the
-hold slack of the paths from ``clk`` to ``clk_ctl``, and one that comes early
-from the hold slack of the paths back.
+Inside the block the ``clk_ctl`` tree is balanced to the ``clk`` tree at
+SS, and the 1 to 29 ps left between their means is timed like any skew.
+What the chip adds between the two pins comes out of the slack of the paths
+that cross between the clocks. A ``clk_ctl`` edge that comes late takes
+from the hold slack of the paths from ``clk`` to ``clk_ctl``, and one that
+comes early from the hold slack of the paths back.
 
 ======  =========================  =========================  =========
 Corner  ``clk`` to ``clk_ctl``     ``clk_ctl`` to ``clk``     Run
         setup / hold slack         setup / hold slack
 ======  =========================  =========================  =========
-SS      232.7 / 14.2 ps            185.7 / 87.8 ps            release-1
-TT      320.0 / 27.4 ps            431.1 / 40.3 ps            release-1
-FF      362.2 / 33.1 ps            493.9 / 5.4 ps             release-1
+SS      275.8 / 76.2 ps            68.8 / 110.1 ps            release-2
+TT      334.1 / 65.1 ps            409.5 / 54.5 ps            release-2
+FF      366.5 / 60.6 ps            470.7 / 21.4 ps            release-2
 ======  =========================  =========================  =========
 
-The chip clock unit must therefore deliver the ``clk_ctl`` edge at most 14.2
-ps after and at most 5.4 ps before the ``clk`` edge at the block's pins, at
-every corner (run ``release-1``). The window comes on top of the 8 ps of
-hold uncertainty that the constraints already take. Setup leaves more than
-185 ps either way. The window will move with the hold fix.
+The chip clock unit must therefore deliver the ``clk_ctl`` edge at most
+60.6 ps after and at most 21.4 ps before the ``clk`` edge at the block's
+pins, at every corner, and at most 68.8 ps after it for setup at SS (run
+``release-2``). The window comes on top of the 8 ps of hold uncertainty
+that the constraints already take.
 The skew that shift mode allows was not measured. There, the lockup latches
 give a bit half a test period to pass from the ``clk`` flops to the
 ``clk_ctl`` flops.
@@ -257,7 +246,8 @@ uncertainty, 228 ps remain for the route from the west edge to
 ``report_ready``. For ``rst_ctl_n`` the same sum leaves 189 ps to the AXI
 ready outputs. The Liberty views carry these as combinational arcs. In run
 ``release-1`` the worst of these paths had +19.8 ps at SS (``rst_ctl_n`` to
-``axi_wready``).
+``axi_wready``); in run ``release-2`` the worst output path from a reset had
++22.8 ps at SS (``rst_n`` to ``report_ready``).
 
 Port budgets
 ------------
@@ -290,9 +280,9 @@ Ports                              Dir  Clock        func (ps)    shift (ps)
 In ``func`` the clocks run at 1,111 and 2,222 ps and ``scan_en`` is held
 low. In ``shift`` both clocks are the 5,000 ps test clock, and the stream
 and AXI ports keep their functional budgets, since the paths of the
-neighbouring blocks do not scale with the test clock. In run ``release-1``
+neighbouring blocks do not scale with the test clock. In run ``release-2``
 every path from or to a port met setup at SS, TT and FF in both modes, and
-the port registers lay within 39.6 ps of the mean arrival at SS (55.6 ps
+the port registers lay within 37.0 ps of the mean arrival at SS (55.6 ps
 allowed).
 
 Scan
@@ -300,23 +290,18 @@ Scan
 
 Every flop is a scan flop, in 16 chains balanced to within one flop. Chain
 n runs from ``scan_in[n]`` to ``scan_out[n]``, through one ``BUFx2`` at
-each port. In run ``release-1`` the chains hold 11,821 flops (11,721 on
-``clk`` and 100 on ``clk_ctl``):
+each port. The chains hold 11,821 flops (11,721 on ``clk`` and 100 on
+``clk_ctl``), 738 or 739 each. Each chain takes one of 16 tiles of the core
+and runs through its leaf clusters from the latest-clocked to the earliest
+(specification, Test), so the order of the flops in a chain follows the
+tree and not the hierarchy. The final netlist gives the order.
 
-=============================  ======  =============
-Chains                         Flops   Lockup latch
-=============================  ======  =============
-0, 10                          738     none
-1, 9, 11 to 15                 739     none
-2 to 4, 6 to 8                 739     one
-5                              738     one
-=============================  ======  =============
-
-The 7 lockup latches (``scan_lockup0`` to ``scan_lockup6``, ``DLLx1`` on
-``clk``) stand where chains 2 to 8 pass from the ``clk`` flops to the
-``clk_ctl`` flops, which come last in their chain. A latch is open while
-``clk`` is low, so the bit reaches the ``clk_ctl`` side half a cycle late and
-the skew between the trees cannot race it.
+Three lockup latches (``scan_lockup0`` to ``scan_lockup2``, ``DLLx1`` on
+``clk``) stand where three chains of the west tiles pass from the ``clk``
+flops to the ``clk_ctl`` flops, which come last in their chain (run
+``release-2``). A latch is open while ``clk`` is low, so the bit reaches
+the ``clk_ctl`` side half a cycle late and the skew between the trees
+cannot race it.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the 200 MHz test
 clock, so a load of 739 bits takes 3.7 us. The ``SDFH`` flops pass data on
@@ -329,9 +314,8 @@ capture, and its budget of 0 ps gives the whole ``clk`` cycle to its tree,
 which reaches every flop and clock gate. Capture is not constrained as a
 mode of its own and is covered by ``func`` at up to 900 MHz.
 
-In run ``release-1`` shift setup had +2,177 ps at SS, and the scan shift
-simulation of the final netlist passed every chain. Shift hold shares the
-functional hold miss (see Open items).
+In run ``release-2`` shift setup had +1,965 ps at SS, and the scan shift
+simulation of the final netlist passed every chain.
 
 Hand-off files
 --------------
@@ -366,21 +350,4 @@ these views, is an estimate.
 Open items
 ----------
 
-Each item stands in ``signoff/pending`` with its figure. The figures are from
-run ``release-1``.
-
-=================  =============================  ===========================
-Item               Figure                         What it moves for the chip
-=================  =============================  ===========================
-hold at TT and FF  -26.6 ps at FF on 67           Liberty views, SPEF, clock
-                   endpoints and -11.9 ps at TT   figures and the skew
-                   on 1, in both modes            window, not the port
-                                                  budgets
-static IR drop     23.1% on ``VDD`` and 22.7%     supply pins, abstract and
-                   on ``VSS`` (limit 3%)          the IR share of the chip
-registers matched  4,267 of 11,737 next states    nothing outside the block
-to the RTL         and the ``ce_in`` of the 16    (the final netlist is
-                   ways not matched, all 172      proved equal to the
-                   outputs proved equal           synthesised one)
-placed cells       77,738 against about 48,000    nothing, the outline stays
-=================  =============================  ===========================
+@OPENITEMS@

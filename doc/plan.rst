@@ -342,21 +342,25 @@ u_init, top           79           10      9           none
 ====================  ===========  ======  ==========  ======================
 
 To these the flow adds the parts below, with the counts that closure
-expects. The taps and the placer's buffers are those of release-1, the
-tree's cells those of the release-1 tree, and the hold cells what the
-tree-ordered scan chains and the global-route repair left on release-1's
-placement (trial ``groute-3``).
+expects and those of the closing layout. The expected taps and buffers are
+those of release-1, the hold cells what the tree-ordered chains and the
+global-route repair left on release-1's placement (trial ``groute-3``).
+The final netlist leaves the taps out, and its synthesised logic is smaller
+than the netlist's because placement removes the buffers that synthesis
+made.
 
-====================================  ========
-Part                                  Cells
-====================================  ========
-synthesised logic                     61,650
-taps and end caps                     2,870
-placement and port repair buffers     5,400
-clock buffers and dummy loads         2,800
-hold cells                            2,200
-total                                 about 75,000
-====================================  ========
+====================================  ============  =============
+Part                                  Expected      ``release-2``
+====================================  ============  =============
+synthesised logic and macros          61,670        58,413
+taps and end caps                     2,870         2,870
+placement, port and scan buffers      5,400         5,608
+clock buffers and dummy loads         2,800         2,843
+hold cells                            2,200         2,575
+total                                 about 75,000  72,309
+====================================  ============  =============
+
+The release-2 total is the final netlist's 69,439 instances and the taps.
 
 The hold cells are the part that closure can still shrink. The rest follows
 from the function and the library, and nothing is padded or cut to meet a
@@ -516,7 +520,24 @@ checked in the clock tree run record and by sign-off.
 The ``clk_ctl`` tree is small (the AXI slave and the control half) and
 would arrive early, so it is balanced to the insertion delay of the ``clk``
 tree, and the two stay edge-aligned at the registers. What remains between
-them is timed like any skew, both ways.
+them is timed like any skew, both ways. The balance is struck at SS, where
+the setup of the crossings is tightest. At TT and FF the ``clk_ctl``
+registers then arrive 18 and 29 ps before the ``clk`` registers, which
+costs the crossings hold slack from ``clk_ctl`` to ``clk``. The worst
+crossing slacks of the closing layout on extracted parasitics, one corner a
+session, show that this is enough (run ``release-2``):
+
+=======  ===============  ===============  ===============  ===============
+Corner   clk to clk_ctl   clk to clk_ctl   clk_ctl to clk   clk_ctl to clk
+         setup (ps)       hold (ps)        setup (ps)       hold (ps)
+=======  ===============  ===============  ===============  ===============
+SS       275.8            76.2             68.8             110.1
+TT       334.1            65.1             409.5            54.5
+FF       366.5            60.6             470.7            21.4
+=======  ===============  ===============  ===============  ===============
+
+The smallest, 21.4 ps of hold at FF, is also what the chip's clock unit
+may let ``clk_ctl`` lead ``clk`` at the block's pins (``doc/integration.rst``).
 
 Skew
 ~~~~

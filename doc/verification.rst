@@ -252,7 +252,8 @@ from ``make signoff``, in ``build/signoff/full/``.
        after it
      - ``+test=core_reset``
      - CI ``function`` step. On the synthesised and final netlists, sign-off
-       ``gatesim`` in ``make signoff`` (22 of 22 in run ``release-1``).
+       ``gatesim`` in ``make signoff`` (22 of 22 in runs ``release-1`` and
+       ``release-2``).
    * - Control reset alone, in mid-traffic, with an access in the first cycle
        after it
      - ``+test=control_reset``
@@ -261,14 +262,14 @@ from ``make signoff``, in ``build/signoff/full/``.
      - ``+test=workload``, ``FIGURE records_per_kcycle``
      - The run fails below one record a cycle, in the CI ``function`` step.
        Sign-off ``goals`` judges ``bench_records_per_kcycle`` against 1,000 in
-       ``make signoff`` (1,000 in run ``release-1``).
+       ``make signoff`` (1,000 in runs ``release-1`` and ``release-2``).
    * - Record-to-output latency
      - ``+test=workload``, ``FIGURE latency_cycles``
-     - As above, against 12 (11 in run ``release-1``).
+     - As above, against 12 (11 in runs ``release-1`` and ``release-2``).
    * - Activity for power
      - ``+test=workload`` on the final netlist
-     - Sign-off ``power`` in ``make signoff`` (144.2 mW at TT in run
-       ``release-1``, over the whole run of 19,059 ns).
+     - Sign-off ``power`` in ``make signoff`` (143.6 mW at TT in run
+       ``release-2``, over the whole run of 19,059 ns).
    * - Design review rows 1 to 5 and 9 to 12
      - The runs named in the review table
      - CI ``function`` step.
@@ -408,6 +409,10 @@ final netlist, from three random starts and from all ones (sign-off's
 ``gatesim``, 22 of 22), and the final netlist was proved equal to the
 synthesised one (``equiv``). Sign-off's ``rtl`` check, which matches the final
 netlist to the RTL, proved all 172 outputs equal but did not match 4,267
-register next states nor the ways' ``ce_in``; 367 RTL registers have no
-partner in the netlist. That miss is listed in ``signoff/pending`` and is not
-analysed yet.
+register next states nor the ways' ``ce_in``. Synthesis had widened two
+register arrays and named their flops after other words (run ``rtl-1``).
+With the arrays mapped to flops before the memory passes, run ``release-2``
+passes ``rtl``: all 172 outputs, 11,795 of 11,947 register next states and
+every clock and reset are proved, and 152 compare points of the multiplier
+rest on 64 random runs of 20,000 cycles, so that part is not a full proof.
+It also passes ``equiv`` and ``gatesim`` (22 of 22).
