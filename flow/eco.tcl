@@ -245,7 +245,9 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
     # every cell within 2 um of a new cell lose their wires and are routed
     # again: the router found no access point on untouched pins beside new
     # cells in release-1 (DRT-1231).
-    set endpoints [hold_endpoints $hold_margin]
+    # Only the endpoints that miss on extraction get a cell: the flow's
+    # margin of 5 ps took 430 cells in release-3, whose route then stopped.
+    set endpoints [hold_endpoints 0.0]
     if {[dict size $endpoints] == 0} {
         write_db $::env(ECO_ODB)
     } else {
@@ -308,7 +310,21 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
         puts "eco: [dict size $touched] nets to route again"
         global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
         global_connect
-        detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        # DRT-1231 names a pin without an access point. The wires of its
+        # instance go too, and the router runs again, up to three times.
+        for {set attempt 1} {$attempt <= 3} {incr attempt} {
+            if {![catch {detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
+            puts "eco: detailed route attempt $attempt stopped: $message"
+            if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> bad_pin]} { error $message }
+            set bad_inst [$block findInst [string range $bad_pin 0 [expr {[string last / $bad_pin] - 1}]]]
+            if {$bad_inst eq "NULL"} { error $message }
+            foreach iterm [$bad_inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
         set violations 0
         if {[file exists $reports/7_eco_drc.rpt]} {
             set violations [regexp -all -line {^violation type} [read_file $reports/7_eco_drc.rpt]]
