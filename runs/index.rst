@@ -29,6 +29,7 @@ ir-2              a841575  final  n/a       n/a       n/a    n/a       n/a     n
 cts-3             a841575  cts    -1.3      -5.9      -2.2   n/m       n/m     n/m     n/m
 groute-3          a841575  grt    -1.2      -2.2      +4.0   0         n/m     n/m     n/m
 release-2         a841575  final  +2.7      0.0       -16.0  0         0       69,439  n/m
+release-3         a841575  eco    n/m       n/m       n/m    n/m       n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -66,3 +67,7 @@ release-1's placement. Hold is at FF after each stage's repair.
 release-2 is one ``make signoff`` from a clean clone of 437647f
 (``release-2.rst``), with sign-off's own figures: hold is the worst of SS,
 TT and FF (-16.0 ps at SS on a port path, -7.9 ps at FF).
+
+release-3 is the routed ECO with delay cells on release-2's routed
+database (``release-3.rst``); its router stopped at DRT-1231 and nothing
+after the ECO ran.
