@@ -350,4 +350,19 @@ these views, is an estimate.
 Open items
 ----------
 
-@OPENITEMS@
+Hold is the one check that fails, and it stands in ``signoff/pending`` with
+its figure (run ``release-2``). The other items that the first release
+left open, the static IR drop, the match of the registers to the RTL and
+the placed cell count, are closed.
+
+=================  =============================  ===========================
+Item               Figure                         What it moves for the chip
+=================  =============================  ===========================
+hold at SS, TT     -16.0 ps at SS and -6.8 ps at  Liberty views, SPEF and the
+and FF             TT on 2 endpoints (a port      clock figures, not the port
+                   path from ``scan_in[8]``),     budgets or the pins
+                   -7.9 ps at FF on 13, in both
+                   modes
+clock skew         49.3 ps at FF against the      nothing outside the block
+                   plan's 20 ps target
+=================  =============================  ===========================

@@ -4,13 +4,13 @@ The drop-copy reconciliation engine keeps each account's reserved and filled not
 
 The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 to M7) at 900 MHz, with 20 SRAM macros, in a fixed outline of 361.26 x 180.63 um.
 
-![Routed block, before fill (run @RUN@)](runs/routed.png)
+![Routed block, before fill (run release-2)](runs/routed.png)
 
 ## Status
 
-@STATUS@
+The block is not signed off. Release 1.0 is commit 437647f, whose `make signoff` from a clean clone (run `release-2`, `runs/release-2.rst`, release record `runs/release-1.0.rst`) ended SIGNOFF FAIL with one failing check: hold misses by 16.0 ps at SS and 6.8 ps at TT on one port path (`scan_in[8]` to the first flop of its chain) and by 7.9 ps at FF on 13 endpoints, in both modes. Every other check passes, 26 in all: setup at every corner, DRC (258 rules), LVS, static IR drop (1.28% and 1.35% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. Hold had three recorded attempts (runs `release-1`, `release-2` and `release-3`) and stands in `signoff/pending` with its figure; the last attempt, delay cells on the routed database, stopped in the router (DRT-1231). Also open: the clock skew misses the plan's target (49.3 ps at FF against 20), which is what leaves hold to repair. The RTL is frozen at a841575.
 
-Figures below come from run `@RUN@` at commit @COMMIT@ (`runs/release-1.0.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
+Figures below come from run `release-2` at commit 437647f (`runs/release-1.0.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
 
 | item | state | evidence |
 |---|---|---|
@@ -22,32 +22,32 @@ Figures below come from run `@RUN@` at commit @COMMIT@ (`runs/release-1.0.rst`),
 | RTL match | every output, register clock and reset proved equal to the RTL | sign-off `rtl`, since the register arrays are mapped before the memory passes (run `rtl-1`) |
 | power grid | 1.28% on VDD, 1.35% on VSS | sign-off `ir` (run `release-2`) |
 | routing | 0 violations, nothing above M7 | sign-off `routing`, `drc` (258 rules), `lvs` |
-| hold | @HOLD@ | sign-off `slack` |
+| hold | open: -16.0 ps at SS, -6.8 ps at TT (2 endpoints), -7.9 ps at FF (13 endpoints), both modes; in `signoff/pending` after three attempts | sign-off `slack` |
 | hand-off views | LEF, Liberty SS/TT/FF, SPEF, netlist, stand-alone SDC of each mode, GDS; read back by `scripts/check_views` | `make views` |
-| own checks | @OWN@ | `build/signoff/summary.txt` |
+| own checks | floorplan, scan shift through every chain, four-state, SLVT share, GDS layers: all pass | `build/signoff/summary.txt` |
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup @SETUP@ | @RUN@ |
-| hold, every corner, both modes | 0 ps | @HOLDFIG@ | @RUN@ |
+| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +2.7 ps at SS; +70.5 ps at TT, +97.9 ps at FF (worst of register and output paths), both modes | release-2 |
+| hold, every corner, both modes | 0 ps | -16.0 ps at SS and -6.8 ps at TT (2 endpoints), -7.9 ps at FF (13 endpoints): open | release-2 |
 | control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 414.8 ps against 413.9 ps for `clk` at SS, 290.1 against 308.2 at TT, 219.7 against 248.3 at FF | release-2 |
 | clock-pin slew | 60 ps at TT | 37.3 ps | release-2 |
 | clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | 49.3 ps at FF, 57.1 at TT, 82.0 at SS at the tree stage: missed (`doc/plan.rst`, Skew) | release-2 |
 | port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 37.0 ps of the mean (55.6 allowed) | release-2 |
 | modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.96 ns | release-2 |
-| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | @RUN@ |
-| SLVT share | at most 28% of instances | @SLVT@ | @RUN@ |
-| no unknown control output after reset | none | @FOUR@ | @RUN@ |
+| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-2 |
+| SLVT share | at most 28% of instances | 15.7% (10,915 of 69,419; `scripts/slvt_share` on the final database) | release-2 |
+| no unknown control output after reset | none | passes (`scripts/four_state`) | release-2 |
 | die area | at most 65,260 um2 | 65,254 um2 (361.26 x 180.63 um) | sign-off `goals` |
 | starting utilization | 52% | 51.9% at the floorplan with scan flops and taps | release-2 |
 | static IR drop | at most 3% per rail | 1.28% on VDD, 1.35% on VSS (9.5 mV); the chip grid has 1.65% left | release-2 |
 | power | (measured) | 143.6 mW at TT on the workload | release-2 |
 | record-to-output latency | at most 12 cycles | 11 cycles | sign-off `goals` |
 | throughput | 1,000 records per 1,000 cycles | 1,000 | sign-off `goals` |
-| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | @RUN@ |
-| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | @CELLS@ | @RUN@ |
+| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-2 |
+| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 69,439 in the final netlist, 72,309 with taps; 2,575 of them hold cells (10,301 in release-1) | release-2 |
 
 ## Runs
 
@@ -55,7 +55,7 @@ Figures below come from run `@RUN@` at commit @COMMIT@ (`runs/release-1.0.rst`),
 |---|---|---|---|
 | release-1 | f93b9ac to f282a8d | first whole build and sign-off | SIGNOFF OPEN: hold, IR drop and the RTL match open |
 | release-2 | 437647f | one `make signoff` from a clean clone: new grid, chains ordered by the tree, hold repaired at global route, synthesis fix | SIGNOFF FAIL on hold alone (-16.0 ps at SS, 2 endpoints; -7.9 ps at FF, 13 endpoints); 26 checks pass |
-| release-3 | e9120e4 | `make signoff` in a clean clone whose `build/` held release-2's stages up to detailed routing, unchanged by content; the routed ECO with delay cells, fill, GDS, views and sign-off ran again | @R3RESULT@ |
+| release-3 | e9120e4 | `make signoff` in a clean clone whose `build/` held release-2's stages up to detailed routing, unchanged by content; the routed ECO with delay cells, fill, GDS, views and sign-off ran again | the router stopped at DRT-1231 in the ECO (`runs/release-3.rst`); nothing after it ran |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
