@@ -30,6 +30,7 @@ cts-3             a841575  cts    -1.3      -5.9      -2.2   n/m       n/m     n
 groute-3          a841575  grt    -1.2      -2.2      +4.0   0         n/m     n/m     n/m
 release-2         a841575  final  +2.7      0.0       -16.0  0         0       69,439  n/m
 release-3         a841575  eco    n/m       n/m       n/m    n/m       n/m     n/m     n/m
+release-4         a841575  final  +2.7      0.0       -1.2   0         0       69,561  n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -71,3 +72,7 @@ TT and FF (-16.0 ps at SS on a port path, -7.9 ps at FF).
 release-3 is the routed ECO with delay cells on release-2's routed
 database (``release-3.rst``); its router stopped at DRT-1231 and nothing
 after the ECO ran.
+
+release-4 is the routed ECO with delay cells where hold misses, on
+release-2's routed database (``release-4.rst``); its figures are sign-off's
+``slack`` check alone on the final database.

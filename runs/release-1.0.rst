@@ -82,5 +82,8 @@ What went unchecked
   bad input, which the fixed outline can no longer refuse. 8c2eb1e
   replaced it and changes no input of the build (15 of 15 passed).
 - The routed ECO of release-3 (e9120e4), which would have added delay cells
-  for the hold misses, stopped at DRT-1231, so the release keeps release-2's
-  database and the ECO of 437647f.
+  for the hold misses, stopped at DRT-1231. That of release-4 (448deb7)
+  routed clean and left hold at -1.2 ps at FF on 7 SRAM write-data pins
+  (sign-off's ``slack`` check alone), but release-4 reused release-2's
+  stages and its whole sign-off had not finished at landing, so the
+  release keeps release-2's database and the ECO of 437647f.
