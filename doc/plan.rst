@@ -12,8 +12,9 @@ buffer and is replayed when the gap closes. AXI4-Lite on a control clock of
 half the rate carries configuration, counters and exposure readback.
 
 The block is built flat as one level, ``dcr_engine``, in ASAP7 on a
-seven-layer metal stack (M1 to M7) at 900 MHz. It holds about 48,000 placed
-cells and 20 SRAM macros. What is seen at the ports and registers, including
+seven-layer metal stack (M1 to M7) at 900 MHz. It holds about 72,000 placed
+cells with taps (see Overflow and size for why the first estimate of 48,000
+was low) and 20 SRAM macros. What is seen at the ports and registers, including
 the record formats, the outcome codes and the effect of every record, is
 specified in *Interface of the drop-copy reconciliation engine*. This page
 describes how the block does it and derives its sizes and margins, its
