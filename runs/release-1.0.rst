@@ -83,7 +83,7 @@ What went unchecked
   replaced it and changes no input of the build (15 of 15 passed).
 - The routed ECO of release-3 (e9120e4), which would have added delay cells
   for the hold misses, stopped at DRT-1231. That of release-4 (448deb7)
-  routed clean and left hold at -1.2 ps at FF on 7 SRAM write-data pins
-  (sign-off's ``slack`` check alone), but release-4 reused release-2's
-  stages and its whole sign-off had not finished at landing, so the
-  release keeps release-2's database and the ECO of 437647f.
+  routed clean, and its whole sign-off ended SIGNOFF FAIL with hold at
+  -1.2 ps at FF on 7 SRAM write-data pins alone. Release-4 reused
+  release-2's stages, so it is not a clean run, and the release keeps
+  release-2's database and the ECO of 437647f.

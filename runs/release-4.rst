@@ -39,7 +39,19 @@ setup at SS                +2.7 ps     +2.7 ps
 The seven misses left are write-data pins of SRAM ways, which the kit's
 views give 50 ps of hold, by 1.2 ps at most. Their delay cells stand beside
 the net's driver, and the flow's own FF figure (-5.0 ps) shows that one
-``HB4`` cell was not enough for the worst of them. The whole ``make
-signoff`` of this run was still in its sign-off step when the work was
-landed, so its verdict is not known here; the worst paths of the slack
-check are in ``release-4-paths.txt``.
+``HB4`` cell was not enough for the worst of them. The worst paths of the
+slack check are in ``release-4-paths.txt``.
+
+The run's whole ``make signoff`` (with ``signoff/pending`` empty, as
+committed at 448deb7) ended at 09:16 UTC::
+
+    SIGNOFF FAIL dcr_engine (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    own floorplan: passed (check: 11 passed, 0 failed)
+    own scan_shift: passed (19 passed, 0 failed)
+    own four_state: passed (11 passed, 0 failed)
+    own slvt_share: passed (1 passed, 0 failed)
+    own gds_layers: passed (7 passed, 0 failed)
+
+DRC (258 rules), LVS, ``ir``, ``rtl``, ``equiv`` and ``gatesim`` pass on
+the database with the delay cells. Its ``runs/signoff.csv`` was not
+committed, since release 1.0 stays with release-2.

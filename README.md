@@ -8,7 +8,7 @@ The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 t
 
 ## Status
 
-The block is not signed off. Release 1.0 is commit 437647f, whose `make signoff` from a clean clone (run `release-2`, `runs/release-2.rst`, release record `runs/release-1.0.rst`) ended SIGNOFF FAIL with one failing check: hold misses by 16.0 ps at SS and 6.8 ps at TT on one port path (`scan_in[8]` to the first flop of its chain) and by 7.9 ps at FF on 13 endpoints, in both modes. Every other check passes, 26 in all: setup at every corner, DRC (258 rules), LVS, static IR drop (1.28% and 1.35% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. Hold had three recorded attempts (runs `release-1`, `release-2` and `release-3`) and stands in `signoff/pending` with its figure. A fourth, delay cells only where hold misses, routed clean on release-2's database (run `release-4`, commit 448deb7, not a clean run): sign-off's `slack` check alone then passes at SS and TT and misses by 1.2 ps at FF on 7 SRAM write-data pins. Its whole `make signoff` had not finished when this was landed. Also open: the clock skew misses the plan's target (49.3 ps at FF against 20), which is what leaves hold to repair. The RTL is frozen at a841575.
+The block is not signed off. Release 1.0 is commit 437647f, whose `make signoff` from a clean clone (run `release-2`, `runs/release-2.rst`, release record `runs/release-1.0.rst`) ended SIGNOFF FAIL with one failing check: hold misses by 16.0 ps at SS and 6.8 ps at TT on one port path (`scan_in[8]` to the first flop of its chain) and by 7.9 ps at FF on 13 endpoints, in both modes. Every other check passes, 26 in all: setup at every corner, DRC (258 rules), LVS, static IR drop (1.28% and 1.35% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. Hold had three recorded attempts (runs `release-1`, `release-2` and `release-3`) and stands in `signoff/pending` with its figure. A fourth, delay cells only where hold misses, routed clean on release-2's database (run `release-4`, commit 448deb7, not a clean run): its whole `make signoff` ended SIGNOFF FAIL with the same 26 checks passing and hold met at SS and TT, missing by 1.2 ps at FF on 7 SRAM write-data pins. It is the best routed database so far but not a release, since its build reused release-2's stages. Also open: the clock skew misses the plan's target (49.3 ps at FF against 20), which is what leaves hold to repair. The RTL is frozen at a841575.
 
 Figures below come from run `release-2` at commit 437647f (`runs/release-1.0.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
 
@@ -56,7 +56,7 @@ Figures below come from run `release-2` at commit 437647f (`runs/release-1.0.rst
 | release-1 | f93b9ac to f282a8d | first whole build and sign-off | SIGNOFF OPEN: hold, IR drop and the RTL match open |
 | release-2 | 437647f | one `make signoff` from a clean clone: new grid, chains ordered by the tree, hold repaired at global route, synthesis fix | SIGNOFF FAIL on hold alone (-16.0 ps at SS, 2 endpoints; -7.9 ps at FF, 13 endpoints); 26 checks pass |
 | release-3 | e9120e4 | `make signoff` in a clone whose `build/` held release-2's stages up to detailed routing, unchanged by content, so only the ECO onward ran: delay cells at 430 endpoints | the router stopped at DRT-1231 in the ECO (`runs/release-3.rst`); nothing after it ran |
-| release-4 | 448deb7 | as release-3, with delay cells only where hold misses (122) and a router retry | ECO routed clean; sign-off `slack` alone: hold +3.1 ps SS, +6.8 ps TT, -1.2 ps FF on 7 endpoints (`runs/release-4.rst`); the whole sign-off was still running at landing |
+| release-4 | 448deb7 | as release-3, with delay cells only where hold misses (122) and a router retry | ECO routed clean; SIGNOFF FAIL on hold alone: +3.1 ps SS, +6.8 ps TT, -1.2 ps FF on 7 SRAM write-data pins; 26 checks and every own check pass (`runs/release-4.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
