@@ -3,12 +3,15 @@
 # Environment: ROUTE_ODB, ECO_ODB, FLOW_SDC, REPORT_DIR
 #
 # Timing is read on extracted parasitics (extract.tcl, in a session of its
-# own), at SS for setup and at TT and FF for hold. Hold is repaired at
-# global route, so here only flavour swaps are made, which need no new
-# wire: cells of setup-failing paths move to a faster flavour, drivers of
+# own, read for each corner), at SS for setup and at SS, TT and FF for
+# hold. Cells of setup-failing paths move to a faster flavour, drivers of
 # nets over their slew limit too, and cells of hold-failing paths to a
-# slower one where setup allows. With nothing to mend, the routed database
-# is copied unchanged.
+# slower one where setup allows; these need no new wire. Hold that is left
+# gets delay cells in rounds: each round sizes the cells of every endpoint
+# short of the margin from its residual at each corner, routes them, and
+# extracts again, until hold meets the margin at every corner or the
+# rounds run out. With nothing to mend, the routed database is copied
+# unchanged.
 #
 # The resizer is not used here: on the routed database of release-1 its
 # setup repair stopped at its first move (RSZ-0074, the global route of a
@@ -25,10 +28,7 @@ foreach corner $corners {
     }
 }
 read_db $::env(ROUTE_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $stack_dir/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
@@ -42,7 +42,7 @@ proc extract {odb spef} {
     set ::env(EXTRACT_ODB) $odb
     set ::env(EXTRACT_SPEF) $spef
     exec openroad -no_init -no_splash -threads 8 -exit $::flow_dir/extract.tcl >& $spef.log
-    read_spef $spef
+    read_corner_spef $spef $::corners
 }
 
 proc slack {corner side} {
@@ -94,6 +94,26 @@ proc faster_master {master} {
     return $faster
 }
 
+# Setup: cells on the paths failing at SS move to a faster flavour of the
+# same footprint, in rounds, until setup is met or no cell can move
+proc setup_swaps {label} {
+    set rounds 0
+    while {[slack SS max] < 0.0 && $rounds < 8} {
+        incr rounds
+        set swaps 0
+        foreach name [lsort -unique [failing_path_cells]] {
+            set inst [$::block findInst $name]
+            if {$inst eq "NULL"} continue
+            set faster [faster_master [[$inst getMaster] getName]]
+            if {$faster eq ""} continue
+            $inst swapMaster [$::db findMaster $faster]
+            incr swaps
+        }
+        puts [format "%s round %d, %d cells to a faster flavour, SS setup %.1f ps" $label $rounds $swaps [slack SS max]]
+        if {$swaps == 0} break
+    }
+}
+
 # The next slower flavour of the same footprint, or "" for none
 proc slower_master {master} {
     if {[regexp {^(SDF|DFF|ICG|DLL|TAP)} $master]} { return "" }
@@ -107,10 +127,10 @@ proc slower_master {master} {
     return $slower
 }
 
-# Data-path instances on the paths short of the hold margin at TT and FF
+# Data-path instances on the paths short of the hold margin at any corner
 proc hold_path_cells {margin} {
     set names {}
-    foreach corner {TT FF} {
+    foreach corner $::corners {
         set path $::reports/7_eco_hold_paths_$corner.txt
         report_checks -path_delay min -scenes $corner -group_path_count 500 -endpoint_path_count 1 \
             -slack_max $margin -digits 1 > $path
@@ -123,21 +143,28 @@ proc hold_path_cells {margin} {
     return [lsort -unique $names]
 }
 
-# Endpoints short of the hold margin at any corner, with their worst slack
+# Endpoints short of the hold margin at any corner: a dict from the
+# endpoint's name to its pin and its slack at each corner where it is short
 proc hold_endpoints {margin} {
-    set worst {}
+    set short {}
     foreach corner $::corners {
-        set path $::reports/7_eco_hold_endpoints_$corner.txt
-        report_checks -path_delay min -scenes $corner -group_path_count 5000 -endpoint_path_count 1 \
-            -slack_max $margin -format end -digits 2 > $path
-        foreach line [split [read_file $path] \n] {
-            if {[regexp {^(\S+) \(\S+\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin required arrival pin_slack]} {
-                if {$pin_slack >= $margin} continue
-                if {![dict exists $worst $pin] || $pin_slack < [dict get $worst $pin]} { dict set worst $pin $pin_slack }
-            }
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path_end endpoint]
+            set name [get_full_name $pin]
+            dict set short $name pin $pin
+            dict set short $name class [hold_class $path_end]
+            dict set short $name slack $corner [expr {1e12 * [$path_end slack]}]
         }
     }
-    return $worst
+    return $short
+}
+
+# Setup slack at SS of the worst path to a pin (ps)
+proc setup_slack_to {pin} {
+    set path_ends [find_timing_paths -path_delay max -scenes SS -to $pin -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} { return 1e6 }
+    return [expr {1e12 * [[lindex $path_ends 0] slack]}]
 }
 
 # Pins over their slew limit, from the checker's violator list
@@ -153,13 +180,25 @@ proc slew_violators {} {
     return [lsort -unique $pins]
 }
 
+# The constraints follow the parasitics: the port budgets count from the
+# register nearest the mean clock arrival, which the SDC picks when it is
+# read, as sign-off reads them (plan, Extraction correlation)
 extract $::env(ROUTE_ODB) $reports/7_route.spef
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach name [array names ::clock_arrival::chosen] {
+    puts "eco: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
 slack_figures "eco: routed" $corners
+hold_endpoint_dump $reports/7_eco_hold_endpoints_routed.txt $corners 40.0
 report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold_before.txt
 report_checks -path_delay max -scenes SS -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_setup_before.txt
 
-# Hold is mended with a margin for the flat sign-off, setup to zero
-set hold_margin 5.0
+# Hold is mended to a margin of 3 ps on the flow's own extraction, which
+# reads the parasitics of each corner and then the constraints, as sign-off
+# does (plan, Extraction correlation); setup to zero
+set hold_margin 3.0
 set slew_pins [slew_violators]
 puts "eco: [llength $slew_pins] pins over their slew limit"
 proc hold_worst {} {
@@ -172,21 +211,7 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
 
     # Setup: cells on the failing paths move to a faster flavour of the
     # same footprint, which keeps every pin and wire where it is
-    set rounds 0
-    while {[slack SS max] < 0.0 && $rounds < 8} {
-        incr rounds
-        set swaps 0
-        foreach name [lsort -unique [failing_path_cells]] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} continue
-            set faster [faster_master [[$inst getMaster] getName]]
-            if {$faster eq ""} continue
-            $inst swapMaster [$::db findMaster $faster]
-            incr swaps
-        }
-        puts [format "eco: setup round %d, %d cells to a faster flavour, SS setup %.1f ps" $rounds $swaps [slack SS max]]
-        if {$swaps == 0} break
-    }
+    setup_swaps "eco: setup"
 
     # Slew: the driver of each net with a pin over its limit moves to a
     # faster flavour, whose stronger output keeps its footprint and wires
@@ -218,15 +243,23 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
     }
 
     # Hold: cells of the short paths move to a slower flavour. A round whose
-    # swaps cost setup at SS is undone, and the swaps stop there.
+    # swaps cost setup at SS is undone, and the swaps stop there. The round
+    # counts the path cells that cannot move: registers, clock gates,
+    # latches, taps and macros, and cells already of the slowest flavour.
     for {set round 1} {$round <= 4 && [hold_worst] < $hold_margin} {incr round} {
         set swapped {}
+        set fixed 0
+        set slowest 0
         foreach name [hold_path_cells $hold_margin] {
             set inst [$block findInst $name]
             if {$inst eq "NULL"} continue
-            set slower [slower_master [[$inst getMaster] getName]]
-            if {$slower eq ""} continue
-            lappend swapped $inst [[$inst getMaster] getName]
+            set master [[$inst getMaster] getName]
+            set slower [slower_master $master]
+            if {$slower eq ""} {
+                if {[regexp {^(SDF|DFF|ICG|DLL|TAP)} $master] || [[$inst getMaster] isBlock]} { incr fixed } else { incr slowest }
+                continue
+            }
+            lappend swapped $inst $master
             $inst swapMaster [$::db findMaster $slower]
         }
         if {[slack SS max] < 0.0} {
@@ -234,54 +267,104 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
             puts [format "eco: hold round %d undone, its %d swaps left SS setup %.1f ps" $round [expr {[llength $swapped] / 2}] [slack SS max]]
             break
         }
-        puts [format "eco: hold round %d, %d cells to a slower flavour, hold %.1f ps" $round [expr {[llength $swapped] / 2}] [hold_worst]]
+        puts [format "eco: hold round %d, %d cells to a slower flavour (%d registers or fixed cells and %d cells of the slowest flavour on the paths), hold SS %.1f TT %.1f FF %.1f ps" \
+            $round [expr {[llength $swapped] / 2}] $fixed $slowest [slack SS min] [slack TT min] [slack FF min]]
         if {[llength $swapped] == 0} break
     }
 
-    # Hold that the flavours leave: a delay cell in front of each endpoint,
-    # from the net that feeds it, placed beside its driver for an SRAM pin
-    # (the channels take no cells) and beside the endpoint otherwise. Only
-    # the new cells move in legalisation. The changed nets and the nets of
+    # Hold that the flavours leave: delay cells in front of each endpoint
+    # short of the margin, from the net that feeds it, placed beside its
+    # driver for an SRAM pin (the channels take no cells) and beside the
+    # endpoint otherwise. Each endpoint gets as many cells as its worst
+    # residual over the corners needs, at the least delay of one cell at
+    # that corner, unless setup at SS has no room for them. Only the new
+    # cells move in legalisation. The changed nets and the signal nets of
     # every cell within 2 um of a new cell lose their wires and are routed
-    # again: the router found no access point on untouched pins beside new
-    # cells in release-1 (DRT-1231).
-    # Only the endpoints that miss on extraction get a cell: the flow's
-    # margin of 5 ps took 430 cells in release-3, whose route then stopped.
-    set endpoints [hold_endpoints 0.0]
-    if {[dict size $endpoints] == 0} {
-        write_db $::env(ECO_ODB)
-    } else {
+    # again (the router found no access point on untouched pins beside new
+    # cells in release-1, DRT-1231); clock nets keep theirs, so that the
+    # tree's arrivals stay as timed.
+    set delay_master HB4xp67_ASAP7_75t_R
+    # Least delay of one cell, and its greatest at SS, in ps (the kit's
+    # tables at 5 to 20 ps of slew and up to 1.5 fF, with room for the
+    # shorter wire behind it)
+    set cell_delay {SS 60.0 TT 40.0 FF 28.0}
+    set cell_delay_max 100.0
+    set max_rounds 3
+    set added 0
+    set changed 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set endpoints [hold_endpoints $hold_margin]
+        if {[dict size $endpoints] == 0} break
         set before {}
         foreach inst [$block getInsts] {
             dict set before [$inst getName] 1
             if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
         }
         global_route -start_incremental
-        set delay_master HB4xp67_ASAP7_75t_R
         set touched {}
-        set added 0
-        dict for {pin_name pin_slack} $endpoints {
-            lassign [split_pin $pin_name] inst_name term_name
-            set inst [$block findInst $inst_name]
-            if {$inst eq "NULL"} { puts "eco: no instance $inst_name"; continue }
-            set iterm [$inst findITerm $term_name]
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-            set driver [$net getFirstOutput]
-            if {[[$inst getMaster] isBlock] && $driver ne "NULL"} {
-                set box [[$driver getInst] getBBox]
-            } else {
-                set box [$inst getBBox]
+        set round_cells 0
+        set classes {}
+        set no_room 0
+        # Cells for each endpoint, sized before any is added
+        set plan {}
+        dict for {name entry} $endpoints {
+            set pin [dict get $entry pin]
+            set class [dict get $entry class]
+            if {$class eq "out"} {
+                puts "eco: round $round, no delay cell at the output port $name"
+                continue
             }
-            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-            dict set touched [$net getName] 1
-            insert_buffer -net [$net getName] -load_pins [get_pins [db_name $pin_name]] \
-                -buffer_cell $delay_master -location [list $x $y] \
-                -buffer_name eco_hold_$added -net_name eco_hold_net_$added
-            incr added
+            set count 1
+            dict for {corner pin_slack} [dict get $entry slack] {
+                set need [expr {int(ceil(($hold_margin - $pin_slack) / [dict get $cell_delay $corner]))}]
+                set count [expr {max($count, $need)}]
+            }
+            set setup [setup_slack_to $pin]
+            set room [expr {int(floor($setup / $cell_delay_max))}]
+            if {$room < $count} {
+                incr no_room
+                puts [format "eco: round %d, %s needs %d delay cells and setup at SS (%.1f ps) leaves room for %d" \
+                    $round $name $count $setup $room]
+                set count $room
+            }
+            if {$count <= 0} continue
+            dict incr classes $class
+            lappend plan $pin $count
         }
-        puts "eco: $added delay cells at [dict size $endpoints] hold endpoints"
+        foreach {pin count} $plan {
+            set iterm [sta::sta_to_db_pin $pin]
+            set inst [$iterm getInst]
+            for {set k 0} {$k < $count} {incr k} {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} break
+                set driver [$net getFirstOutput]
+                if {[[$inst getMaster] isBlock] && $driver ne "NULL"} {
+                    set box [[$driver getInst] getBBox]
+                } else {
+                    set box [$inst getBBox]
+                }
+                set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+                dict set touched [$net getName] 1
+                insert_buffer -net [$net getName] -load_pins [list $pin] \
+                    -buffer_cell $delay_master -location [list $x $y] \
+                    -buffer_name eco_hold_$added -net_name eco_hold_net_$added
+                dict set touched eco_hold_net_$added 1
+                incr added
+                incr round_cells
+            }
+        }
+        set by_class {}
+        foreach class [lsort [dict keys $classes]] { lappend by_class "$class [dict get $classes $class]" }
+        puts "eco: round $round, $round_cells delay cells at [dict size $endpoints] hold endpoints ([join $by_class {, }]), $no_room with too little setup"
+        if {$round_cells == 0} {
+            foreach inst [$block getInsts] {
+                if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+            }
+            global_route -end_incremental
+            break
+        }
+        incr changed
         detailed_placement
         set new_cells {}
         foreach inst [$block getInsts] {
@@ -289,17 +372,36 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
             if {![dict exists $before [$inst getName]]} { lappend new_cells $inst }
         }
         check_placement -verbose
+        # Cells by 10 um bin, to find each new cell's neighbours
         set near [expr {2 * [$block getDefUnits]}]
+        set bin [expr {10 * [$block getDefUnits]}]
+        set bins {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} continue
+            set other [$inst getBBox]
+            for {set bx [expr {[$other xMin] / $bin}]} {$bx <= [$other xMax] / $bin} {incr bx} {
+                for {set by [expr {[$other yMin] / $bin}]} {$by <= [$other yMax] / $bin} {incr by} {
+                    dict lappend bins $bx,$by $inst
+                }
+            }
+        }
         foreach cell $new_cells {
             set box [$cell getBBox]
-            foreach inst [$block getInsts] {
-                set other [$inst getBBox]
-                if {[$other xMax] < [$box xMin] - $near || [$other xMin] > [$box xMax] + $near} continue
-                if {[$other yMax] < [$box yMin] - $near || [$other yMin] > [$box yMax] + $near} continue
-                if {[[$inst getMaster] isBlock]} continue
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+            set x0 [expr {[$box xMin] - $near}]
+            set x1 [expr {[$box xMax] + $near}]
+            set y0 [expr {[$box yMin] - $near}]
+            set y1 [expr {[$box yMax] + $near}]
+            for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+                for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                    if {![dict exists $bins $bx,$by]} continue
+                    foreach inst [dict get $bins $bx,$by] {
+                        set other [$inst getBBox]
+                        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+                        foreach iterm [$inst getITerms] {
+                            set net [$iterm getNet]
+                            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set touched [$net getName] 1 }
+                        }
+                    }
                 }
             }
         }
@@ -307,14 +409,15 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
             set net [$block findNet $name]
             if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        puts "eco: [dict size $touched] nets to route again"
-        global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+        puts "eco: round $round, [dict size $touched] nets to route again"
+        global_route -end_incremental -congestion_report_file $reports/7_eco_congestion_$round.rpt
         global_connect
         # DRT-1231 names a pin without an access point. The wires of its
         # instance go too, and the router runs again, up to three times.
+        set drc_report $reports/7_eco_drc_$round.rpt
         for {set attempt 1} {$attempt <= 3} {incr attempt} {
-            if {![catch {detailed_route -output_drc $reports/7_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} break
-            puts "eco: detailed route attempt $attempt stopped: $message"
+            if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
+            puts "eco: round $round, detailed route attempt $attempt stopped: $message"
             if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> bad_pin]} { error $message }
             set bad_inst [$block findInst [string range $bad_pin 0 [expr {[string last / $bad_pin] - 1}]]]
             if {$bad_inst eq "NULL"} { error $message }
@@ -326,12 +429,33 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
             }
         }
         set violations 0
-        if {[file exists $reports/7_eco_drc.rpt]} {
-            set violations [regexp -all -line {^violation type} [read_file $reports/7_eco_drc.rpt]]
+        if {[file exists $drc_report]} {
+            set violations [regexp -all -line {^violation type} [read_file $drc_report]]
         }
-        puts "eco: $violations DRC violations after the ECO route"
+        puts "eco: round $round, $violations DRC violations after the ECO route"
         write_db $::env(ECO_ODB)
-        extract $::env(ECO_ODB) $reports/7_eco.spef
+        extract $::env(ECO_ODB) $reports/7_eco_$round.spef
+        slack_figures "eco: round $round" $corners
+        hold_endpoint_dump $reports/7_eco_hold_endpoints_$round.txt $corners 20.0
+        # The new wires can cost setup: the swaps need no routing
+        if {[slack SS max] < 0.0} {
+            setup_swaps "eco: round $round, setup"
+            write_db $::env(ECO_ODB)
+        }
+    }
+    if {$changed == 0} {
+        write_db $::env(ECO_ODB)
+    }
+    puts "eco: $added delay cells in $changed routed rounds"
+    set short [tcl::mathfunc::min [slack SS min] [slack TT min] [slack FF min]]
+    if {$short < $hold_margin} {
+        puts [format "eco: HOLD SHORT after the ECO: worst hold %.1f ps (SS %.1f, TT %.1f, FF %.1f) against a margin of %.1f ps; sign-off will judge it" \
+            $short [slack SS min] [slack TT min] [slack FF min] $hold_margin]
+    } else {
+        puts [format "eco: hold met with the margin of %.1f ps at SS, TT and FF" $hold_margin]
+    }
+    if {[slack SS max] < 0.0} {
+        puts [format "eco: SETUP SHORT after the ECO: %.1f ps at SS; sign-off will judge it" [slack SS max]]
     }
     slack_figures "eco: after the ECO" $corners
     report_checks -path_delay min -scenes FF -group_path_count 10 -fields {fanout cap slew} -digits 1 > $reports/7_eco_hold.txt

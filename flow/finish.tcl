@@ -39,18 +39,18 @@ write_db $final_odb
 write_def $final.def
 write_verilog -remove_cells [list {*}$fillers TAPCELL_ASAP7_75t_R] $final.v
 
-# Timing on extracted parasitics
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-# Extracted in a session of its own (extract.tcl) and read for every
-# corner: extract_parasitics here with three corners loaded left data nets
-# without parasitics at SS and FF (run release-1: SS hold -91.0 ps against
-# +9.9 ps on the ECO stage's SPEF of the same wires)
+# Timing on extracted parasitics, extracted in a session of its own
+# (extract.tcl) and read for every corner: extract_parasitics here with
+# three corners loaded left data nets without parasitics at SS and FF (run
+# release-1: SS hold -91.0 ps against +9.9 ps on the ECO stage's SPEF of
+# the same wires). The constraints follow the parasitics, as in the ECO.
 set ::env(EXTRACT_ODB) $final_odb
 set ::env(EXTRACT_SPEF) $final.spef
 exec openroad -no_init -no_splash -threads 8 -exit [file dirname [file normalize [info script]]]/extract.tcl >& $final.spef.log
-read_spef $final.spef
+read_corner_spef $final.spef {SS TT FF}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 slack_figures finish {SS TT FF}
 report_checks -path_delay max -scenes SS -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/8_final_setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 20 -fields {fanout cap slew} -digits 1 > $reports/8_final_hold.txt

@@ -87,6 +87,8 @@ global_route -end_incremental -congestion_report_file $reports/7_congestion_repa
 global_connect
 estimate_parasitics -global_routing
 slack_figures "route: repaired" $corners
+# Endpoints near hold, for the step to extraction (scripts/hold_step)
+hold_endpoint_dump $reports/7_groute_hold_endpoints.txt $corners 40.0
 
 # Detailed routing goes ahead only with setup within 5% of the period and
 # hold nearly met

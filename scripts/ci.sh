@@ -100,7 +100,18 @@ scan_shift_fails_on_bad_input() {
         scripts/scan_shift $OUT/scan_cut_link.v --work build/scan/ci_shift_bad
 }
 
+# The hold step measure must refuse a dump line that it cannot read
+hold_step_fails_on_bad_input() {
+    scripts/hold_step tests/cases/hold_dump_good.txt tests/cases/hold_dump_good.txt || return 1
+    if scripts/hold_step tests/cases/hold_dump_good.txt tests/cases/hold_dump_bad.txt; then
+        echo "hold_step read a line with no slack"
+        return 1
+    fi
+    return 0
+}
+
 step four_state scripts/four_state --work build/scan/ci_four_state
+step hold_step_bad_input hold_step_fails_on_bad_input
 step four_state_bad_input four_state_fails_on_bad_input
 step slvt_share_bad_input slvt_share_fails_on_bad_input
 step gds_layers_bad_input gds_layers_fails_on_bad_input
