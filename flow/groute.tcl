@@ -15,11 +15,8 @@ foreach corner $corners {
     }
 }
 read_db $::env(CTS_ODB)
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $stack_dir/setRC.tcl
 set_wire_rc -clock -layer M5
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
@@ -33,6 +30,67 @@ proc congestion_count {path} {
     set count [regexp -all -line {^violation type} [read $handle]]
     close $handle
     return $count
+}
+
+# Capture clock pins of the endpoints within a window of hold, for the
+# given classes (hold_class, flow/slack.tcl): a dict from class to a dict
+# of clock pins by name
+proc class_clock_pins {classes corners window} {
+    set pins {}
+    foreach corner $corners {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max $window] {
+            set class [hold_class $path_end]
+            if {$class ni $classes} continue
+            set clock_pin [get_property $path_end endpoint_clock_pin]
+            if {$clock_pin eq "" || $clock_pin eq "NULL"} continue
+            dict set pins $class [get_full_name $clock_pin] $clock_pin
+        }
+    }
+    return $pins
+}
+
+# Hold uncertainty on the clock pins of each class, larger than the
+# clocks' by the class's extra. Whether a pin's uncertainty stands for the
+# clock's or adds to it is measured on one endpoint, and an uncertainty
+# that moves the slack by neither amount stops the stage. Returns the pins
+# that were set, for class_uncertainty_unset.
+proc class_uncertainty {pins extra clock_uncertainty} {
+    set set_pins {}
+    dict for {class by_name} $pins {
+        set amount [dict get $extra $class]
+        set list [dict values $by_name]
+        set probe [lindex $list 0]
+        set before [worst_hold_at_clock_pin $probe]
+        set_clock_uncertainty -hold [expr {$clock_uncertainty + $amount}] $probe
+        set step [expr {$before - [worst_hold_at_clock_pin $probe]}]
+        if {abs($step - $amount) < 0.5} {
+            set value [expr {$clock_uncertainty + $amount}]
+        } elseif {abs($step - $clock_uncertainty - $amount) < 0.5} {
+            set value $amount
+        } else {
+            error [format "route: a hold uncertainty of %.1f ps on %s moved its slack by %.1f ps" \
+                [expr {$clock_uncertainty + $amount}] [get_full_name $probe] $step]
+        }
+        set_clock_uncertainty -hold $value $list
+        puts [format "route: hold repair margin %.1f ps more at %d clock pins of class %s" $amount [llength $list] $class]
+        lappend set_pins {*}$list
+    }
+    return $set_pins
+}
+proc class_uncertainty_unset {pins} {
+    if {[llength $pins] > 0} { unset_clock_uncertainty -hold $pins }
+}
+# Worst hold slack of the paths captured at a clock pin's register (ps)
+proc worst_hold_at_clock_pin {clock_pin} {
+    set worst 1e6
+    foreach corner $::corners {
+        foreach path_end [find_timing_paths -path_delay min -scenes $corner -to [get_pins -of_objects [get_cells -of_objects $clock_pin] -filter "direction == input"] \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+            set worst [expr {min($worst, 1e12 * [$path_end slack])}]
+        }
+    }
+    return $worst
 }
 
 # Layers and their adjustments. Over the macro row only M5 to M7 remain,
@@ -50,7 +108,18 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/7_congestion.rpt
 set overflow [congestion_count $reports/7_congestion.rpt]
 puts "route: global route overflow in $overflow gcells"
+
+# The constraints are read once the routed clock nets have parasitics: the
+# port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks when it is read (plan, Hold)
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+foreach name [array names ::clock_arrival::chosen] {
+    puts "route: port budgets of [lindex [split $name ,] 0] count from [lindex [split $name ,] 1]"
+}
 slack_figures "route: global route" $corners
 if {$overflow > 0} {
     write_db $reports/7_global_route_failed.odb
@@ -75,10 +144,19 @@ slack_figures "route: setup repaired" $corners
 # Clock trees). The HB delay cells, which the platform bars with the weak
 # cells, serve here alone: one stands for two or three buffers.
 set hold_margin 8
+# Endpoints that lose more from these parasitics to extraction get more:
+# the SRAM inputs and the paths from ports (plan, Hold). Their capture
+# clock pins take a larger hold uncertainty for the repair alone. It costs
+# setup at SS on the SRAM address and report input paths, which the routed
+# ECO's flavour swaps win back (runs groute-4 and eco-1).
+set class_extra {sram 15.0 port 10.0}
 set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 set hold_before [llength [get_cells -quiet hold*]]
+set extra_pins [class_clock_pins [dict keys $class_extra] $corners 60.0]
+set extra_set [class_uncertainty $extra_pins $class_extra 8.0]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
+class_uncertainty_unset $extra_set
 set_dont_use $hold_cells
 puts "route: [expr {[llength [get_cells -quiet hold*]] - $hold_before}] hold cells added at global route"
 global_route -start_incremental
