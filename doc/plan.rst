@@ -563,6 +563,100 @@ release-1's placement (run ``cts-3``). The rest is left to hold repair:
 the chains are ordered so that their links need no hold cells, and the
 functional paths that cross the skew get hold cells at global route.
 
+Hold
+~~~~
+
+Hold is repaired twice. Global route repairs it on its own parasitics with
+8 ps of margin at SS, TT and FF, 15 ps more at the SRAM inputs and 10 ps
+more on the paths from ports, with the HB delay cells freed for it alone;
+detailed routing starts only with hold above -5 ps. The routed ECO
+(``flow/eco.tcl``) then mends what extraction shows, to a margin of 3 ps at
+every corner: first by slower flavours on the short paths where setup
+allows, then by HB4 delay cells in routed rounds. Each round gives every
+endpoint short of the margin as many cells as its worst residual over the
+three corners needs, at the least delay of one cell at that corner (60, 40
+and 28 ps at SS, TT and FF, below the kit's tables at light load), unless
+setup at SS leaves no room; routes them; extracts again; and repeats the
+setup swaps if the new wires cost setup. It stops when hold meets the
+margin at every corner or after three rounds, and a stage that ends short
+of it says so in a line beginning ``eco: HOLD SHORT``.
+
+The step from global route to extraction was measured endpoint by endpoint
+(``scripts/hold_step`` on the dumps that both stages write; global route of
+run ``groute-4``, extraction of its routed database in run ``corr-1``).
+Most endpoints move by a few ps either way; the losses reach 34 ps at SS,
+26 at TT and 21 at FF, on three kinds of endpoint:
+
+* a scan link between clusters, ``u_table`` bank 7 ``buffer_entry[144]``
+  to ``u_exposure.word[44]`` SI, whose capture clock came 50 ps earlier on
+  extraction than in the global-route estimate at SS (32 at FF) while its
+  launch clock moved less;
+* SRAM inputs of bank 0 (up to 20 ps at FF, address and write data alike);
+* paths from ports into the input and control registers (up to 23 ps at TT).
+
+The capture clock delays of all endpoints fall by 30 to 50 ps from the
+estimate to extraction, so the estimate of the clock wires on global
+routes is slow, and unevenly so between regions of the tree: that, more
+than the data wires, is the step. The larger margins of the SRAM inputs
+and port paths are set as a larger hold uncertainty on the capture clock
+pins of the class, for the repair alone. They cost setup: SS setup after
+global route fell from -4.9 to -49.3 ps (run ``groute-4``; -49.3 ps too
+with the SRAM inputs alone, run ``groute-5``), since delay cells landed on
+the report inputs and on the SRAM address paths, and a delay cell driving
+the long wire to an address pin took 209 ps on extraction (-39.4 ps at SS
+on the routed database). The routed ECO's faster flavours won that back
+(+7.6 ps with 106 swaps, run ``eco-1``), and the routed database left
+only 3 endpoints short of the ECO's margin, all scan links, against 13
+missing at FF in sign-off (122 on the flow's reading of the time) with one
+margin of 8 ps (release-2). The scan-link class keeps the common margin: its
+step is one link between clusters, which the ECO mends.
+
+The worst paths are the direct scan links, a flop's QN wired to the next
+flop's SI with no cell between: the flavour swaps find no cell that can
+move on them (run ``eco-1``: 6 registers and no other cell on the short
+paths), and only a delay cell mends them. In release-2 the swaps moved 268
+cells and mended the total at FF but not the worst, for the same reason.
+
+Extraction correlation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's timing on a routed database and sign-off's ``slack`` check
+were compared on one database (run ``corr-1``, the routed database of
+``groute-4``), endpoint by endpoint over every endpoint within 40 ps of
+hold at SS, TT and FF (sign-off's worst slack to 0.01 ps, the flow's to
+0.1 ps):
+
+=================================================  ========  ========  ========  ==========
+Reading                                            SS hold   TT hold   FF hold   SS setup
+=================================================  ========  ========  ========  ==========
+sign-off ``slack``, one corner a session           -5.36     -5.15     -9.40     -39.37
+flow: parasitics read for each corner, then SDC    -5.4      -5.1      -9.4      -39.4
+flow: sign-off's own parasitics, as above          -5.4      -5.1      -9.4      -39.4
+flow: parasitics read once for all corners         -5.4      -6.4      -10.0     -39.4
+=================================================  ========  ========  ========  ==========
+
+* The flow's extraction and sign-off's give the same slack on every one of
+  19,978 endpoint-corner pairs (largest difference 0.00 ps): extraction is
+  not a cause.
+* Parasitics read once, as the ECO and final stages did up to release-4,
+  give TT and FF the slow corner's reduced wires: the capture clock comes
+  5 ps later at TT and 10 ps later at FF, the data 6 and 13 ps later, and
+  the hold of single endpoints moves by up to 2.5 ps either way. Read with
+  ``read_spef -corner`` for each corner, they give sign-off's figures.
+* The constraints pick the register nearest the mean clock arrival, from
+  which the port budgets count, when they are read. Read before the
+  parasitics, they pick it on arrivals without wires, and the port paths
+  move by up to 2.7 ps. The ECO and final stages now read the parasitics
+  first, as sign-off does.
+* Sign-off picks that register in each corner's session, the flow once
+  for all three: 12, 39 and 153 port paths at SS, TT and FF differ by up
+  to 1.4 ps, and only those.
+
+The ECO's hold margin of 3 ps covers that last difference. The clock
+reconvergence, the SRAM derates and the corners that each session loads
+made no difference here: with the two fixes above, every endpoint but the
+port paths agrees to 0.05 ps.
+
 Test
 ----
 

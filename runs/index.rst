@@ -31,6 +31,10 @@ groute-3          a841575  grt    -1.2      -2.2      +4.0   0         n/m     n
 release-2         a841575  final  +2.7      0.0       -16.0  0         0       69,439  n/m
 release-3         a841575  eco    n/m       n/m       n/m    n/m       n/m     n/m     n/m
 release-4         a841575  final  +2.7      0.0       -1.2   0         0       69,561  n/m
+groute-4          a841575  grt    -49.3     -105.5    +8.0   0         n/m     n/m     n/m
+groute-5          a841575  grt    -49.3     -68.5     +8.0   0         n/m     n/m     n/m
+corr-1            a841575  route  -39.4     -298.6    -9.4   0         0       n/m     n/m
+eco-1             a841575  eco    +7.6      0.0       +4.0   0         0       n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -76,3 +80,11 @@ after the ECO ran.
 release-4 is the routed ECO with delay cells where hold misses, on
 release-2's routed database (``release-4.rst``); its figures are sign-off's
 ``slack`` check alone on the final database.
+
+groute-4 and groute-5 are the global-route stage with larger hold margins
+for SRAM inputs and port paths, and for SRAM inputs alone (``groute-4.rst``,
+``groute-5.rst``); hold is the worst of SS, TT and FF after the repair.
+corr-1 is groute-4's routed database timed by the flow and by sign-off's
+``slack`` check (``corr-1.rst``), with sign-off's figures; eco-1 the routed
+ECO on it (``eco-1.rst``), with the flow's figures (sign-off's ``slack``:
+setup +10.3 ps, hold +4.0 ps).
