@@ -9,10 +9,12 @@ test the block. What is seen at the ports is specified in *Interface of the
 drop-copy reconciliation engine*, and how the block is built in *Drop-copy
 reconciliation engine*.
 
-Every figure names the run that made it. The figures are those of run
-``release-2``, the last whole build from a clean clone (commit 437647f),
-unless a line names another run. The release record (``runs/release-1.0.rst``)
-says which run the views of release 1.0 come from and what it changed.
+Every figure names the run that made it. The views of release 1.1 come
+from run ``release-5``, the signed-off build from a clean clone of commit
+bb970a3 (release record ``runs/release-1.1.rst``). Figures that name run
+``release-2`` (commit 437647f, release 1.0) were not measured again on
+release-5: that run has the same RTL, floorplan, grid, placement and clock
+tree, and differs from global route on (hold cells and the routed ECO).
 
 Outline
 -------
@@ -124,11 +126,11 @@ the M7 pins within what the block's figure leaves of the 21 mV.
 Figure                          ``VDD``          ``VSS``          Run
 ==============================  ===============  ===============  =========
 limit                           21 mV (3%)       21 mV (3%)
-block, sign-off ``ir``          9.0 mV (1.28%)   9.5 mV (1.35%)   release-2
-left for the chip to the pins   12.0 mV (1.72%)  11.5 mV (1.65%)  release-2
+block, sign-off ``ir``          8.94 mV (1.28%)  9.55 mV (1.36%)  release-5
+left for the chip to the pins   12.06 mV (1.72%) 11.45 mV (1.64%) release-5
 ==============================  ===============  ===============  =========
 
-The block drew 143.6 mW at TT on the workload, about 205 mA a rail. The
+The block drew 143.7 mW at TT on the workload (run ``release-5``), about 205 mA a rail. The
 worst nodes are clock buffers at the row ends beside the register files
 (x = 251 um). The macro power rests on the kit's typical-only SRAM views
 and is an estimate.
@@ -350,19 +352,21 @@ these views, is an estimate.
 Open items
 ----------
 
-Hold is the one check that fails, and it stands in ``signoff/pending`` with
-its figure (run ``release-2``). The other items that the first release
-left open, the static IR drop, the match of the registers to the RTL and
-the placed cell count, are closed.
+Release 1.1 is signed off (run ``release-5``: SIGNOFF PASS, every check
+passing, ``signoff/pending`` empty). Hold, the one check that failed in
+release 1.0, is met at SS, TT and FF in both modes: +8.1, +8.3 and +3.3 ps.
+The other items that the first release left open, the static IR drop, the
+match of the registers to the RTL and the placed cell count, were closed
+in release 1.0's work.
 
 =================  =============================  ===========================
 Item               Figure                         What it moves for the chip
 =================  =============================  ===========================
-hold at SS, TT     -16.0 ps at SS and -6.8 ps at  Liberty views, SPEF and the
-and FF             TT on 2 endpoints (a port      clock figures, not the port
-                   path from ``scan_in[8]``),     budgets or the pins
-                   -7.9 ps at FF on 13, in both
-                   modes
-clock skew         49.3 ps at FF against the      nothing outside the block
-                   plan's 20 ps target
+clock skew         49.3 ps at FF against the      nothing outside the block;
+                   plan's 20 ps target (run       hold inside is met by
+                   ``release-5``)                 repair
+rebuild            a rebuild repeats release-5    the views of a rebuild can
+                   only to within one mirrored    differ by a few ps; the
+                   cell at the tree stage         released views are
+                                                  release-5's
 =================  =============================  ===========================

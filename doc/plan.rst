@@ -551,9 +551,9 @@ to about 20 ps of skew at FF without a hold cell. We therefore aim for 20
 ps over all ``clk`` registers at FF, which is about 25 ps at TT and 35 ps
 at SS, where every delay is longer.
 
-The tree misses this target. The closing run's tree (run ``release-2``)
-gives 82.0 ps at SS, 57.1 ps at TT and 49.3 ps at FF over 11,724
-registers. Two causes are known. The groups behind clock gates get a
+The tree misses this target. The tree of release 1.1 (run ``release-5``,
+the same as release-2's) gives 82.0 ps at SS, 57.1 ps at TT and 49.3 ps
+at FF over 11,724 registers. Two causes are known. The groups behind clock gates get a
 subtree under the gate and arrive early or late as a group (the parking
 buffer's gates early, the write-buffer gates late), and the sparse logic
 under banks 6 and 7 hangs on leaves fed by one long net. The tree
@@ -616,6 +616,14 @@ flop's SI with no cell between: the flavour swaps find no cell that can
 move on them (run ``eco-1``: 6 registers and no other cell on the short
 paths), and only a delay cell mends them. In release-2 the swaps moved 268
 cells and mended the total at FF but not the worst, for the same reason.
+
+In the closing run of release 1.1 (run ``release-5``) global route left
+hold at +8.0 ps at FF and setup at -26.6 ps at SS; extraction read -7.5,
+-6.9 and -11.0 ps of hold at SS, TT and FF, on one endpoint, and -37.5 ps
+of setup at SS. The ECO moved 88 cells to a faster flavour (SS setup
++2.7 ps), put one delay cell at that scan link and routed it in one round.
+Sign-off then read hold +8.1, +8.3 and +3.3 ps at SS, TT and FF and setup
++2.7 ps at SS, in both modes: SIGNOFF PASS.
 
 Extraction correlation
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -35,6 +35,7 @@ groute-4          a841575  grt    -49.3     -105.5    +8.0   0         n/m     n
 groute-5          a841575  grt    -49.3     -68.5     +8.0   0         n/m     n/m     n/m
 corr-1            a841575  route  -39.4     -298.6    -9.4   0         0       n/m     n/m
 eco-1             a841575  eco    +7.6      0.0       +4.0   0         0       n/m     n/m
+release-5         a841575  final  +2.7      0.0       +3.3   0         0       70,192  n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -88,3 +89,7 @@ corr-1 is groute-4's routed database timed by the flow and by sign-off's
 ``slack`` check (``corr-1.rst``), with sign-off's figures; eco-1 the routed
 ECO on it (``eco-1.rst``), with the flow's figures (sign-off's ``slack``:
 setup +10.3 ps, hold +4.0 ps).
+
+release-5 is one ``make signoff`` from a clean clone of bb970a3
+(``release-5.rst``), with sign-off's own figures: SIGNOFF PASS, hold the
+worst of SS, TT and FF (+3.3 ps at FF); it is release 1.1.

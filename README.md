@@ -4,13 +4,13 @@ The drop-copy reconciliation engine keeps each account's reserved and filled not
 
 The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 to M7) at 900 MHz, with 20 SRAM macros, in a fixed outline of 361.26 x 180.63 um.
 
-![Routed block, before fill (run release-2)](runs/routed.png)
+![Routed block, before fill (run release-5)](runs/routed.png)
 
 ## Status
 
-The block is not signed off. Release 1.0 is commit 437647f, whose `make signoff` from a clean clone (run `release-2`, `runs/release-2.rst`, release record `runs/release-1.0.rst`) ended SIGNOFF FAIL with one failing check: hold misses by 16.0 ps at SS and 6.8 ps at TT on one port path (`scan_in[8]` to the first flop of its chain) and by 7.9 ps at FF on 13 endpoints, in both modes. Every other check passes, 26 in all: setup at every corner, DRC (258 rules), LVS, static IR drop (1.28% and 1.35% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. Hold had three recorded attempts (runs `release-1`, `release-2` and `release-3`) and stands in `signoff/pending` with its figure. A fourth, delay cells only where hold misses, routed clean on release-2's database (run `release-4`, commit 448deb7, not a clean run): its whole `make signoff` ended SIGNOFF FAIL with the same 26 checks passing and hold met at SS and TT, missing by 1.2 ps at FF on 7 SRAM write-data pins. It is the best routed database so far but not a release, since its build reused release-2's stages. Also open: the clock skew misses the plan's target (49.3 ps at FF against 20), which is what leaves hold to repair. The RTL is frozen at a841575.
+The block is signed off. Release 1.1 is commit bb970a3, whose `make signoff` from a clean clone (run `release-5`, `runs/release-5.rst`, release record `runs/release-1.1.rst`) ended SIGNOFF PASS with all 28 checks passing and `signoff/pending` empty: setup at every corner (+2.7 ps at SS), hold at SS, TT and FF in both modes (+8.1, +8.3 and +3.3 ps), DRC (258 rules), LVS, static IR drop (1.28% and 1.36% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. RELEASE_STATUS Hold was closed by three changes (`doc/plan.rst`, Hold and Extraction correlation): the flow now reads each corner's extracted parasitics and then the constraints, as sign-off does, so that its hold figures equal sign-off's (run `corr-1`); global route repairs hold with 15 ps more margin at the SRAM inputs and 10 ps more on the paths from ports, whose step to extraction is largest (run `groute-4`); and the routed ECO mends what is left in routed rounds sized from each endpoint's residual (run `eco-1`). Release 1.0 (437647f, run `release-2`) was not signed off. Still open: the clock skew misses the plan's target (49.3 ps at FF against 20), so hold is met by repair rather than by the tree; and a rebuild repeats release-5 only to within one mirrored cell at the tree stage (`runs/release-5.rst`). The RTL is frozen at a841575.
 
-Figures below come from run `release-2` at commit 437647f (`runs/release-1.0.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
+Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
 
 | item | state | evidence |
 |---|---|---|
@@ -20,43 +20,48 @@ Figures below come from run `release-2` at commit 437647f (`runs/release-1.0.rst
 | mutants | 30 of 30, and 19 of 20 in control logic | sign-off `mutants`; the survivor in `doc/verification.rst` |
 | coverage | 99.7% of lines, 99.6% of branches | sign-off `coverage`; also in CI |
 | RTL match | every output, register clock and reset proved equal to the RTL | sign-off `rtl`, since the register arrays are mapped before the memory passes (run `rtl-1`) |
-| power grid | 1.28% on VDD, 1.35% on VSS | sign-off `ir` (run `release-2`) |
+| power grid | 1.28% on VDD, 1.36% on VSS | sign-off `ir` |
 | routing | 0 violations, nothing above M7 | sign-off `routing`, `drc` (258 rules), `lvs` |
-| hold | open: -16.0 ps at SS, -6.8 ps at TT (2 endpoints), -7.9 ps at FF (13 endpoints), both modes; in `signoff/pending` after three attempts | sign-off `slack` |
-| hand-off views | LEF, Liberty SS/TT/FF, SPEF, netlist, stand-alone SDC of each mode, GDS; read back by `scripts/check_views` | `make views` |
+| setup and hold | met at SS, TT and FF in both modes | sign-off `slack`; worst paths in `runs/release-5-paths.txt` |
+| hand-off views | LEF, Liberty SS/TT/FF, SPEF, netlist, stand-alone SDC of each mode, GDS; read back by `scripts/check_views` (18 of 18) | `make views` |
 | own checks | floorplan, scan shift through every chain, four-state, SLVT share, GDS layers: all pass | `build/signoff/summary.txt` |
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +2.7 ps at SS; +70.5 ps at TT, +97.9 ps at FF (worst of register and output paths), both modes | release-2 |
-| hold, every corner, both modes | 0 ps | -16.0 ps at SS and -6.8 ps at TT (2 endpoints), -7.9 ps at FF (13 endpoints): open | release-2 |
-| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 414.8 ps against 413.9 ps for `clk` at SS, 290.1 against 308.2 at TT, 219.7 against 248.3 at FF | release-2 |
-| clock-pin slew | 60 ps at TT | 37.3 ps | release-2 |
-| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | 49.3 ps at FF, 57.1 at TT, 82.0 at SS at the tree stage: missed (`doc/plan.rst`, Skew) | release-2 |
-| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 37.0 ps of the mean (55.6 allowed) | release-2 |
-| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.96 ns | release-2 |
-| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-2 |
-| SLVT share | at most 28% of instances | 15.7% (10,915 of 69,419; `scripts/slvt_share` on the final database) | release-2 |
-| no unknown control output after reset | none | passes (`scripts/four_state`) | release-2 |
+| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +2.7 ps at SS; +69.6 ps at TT, +97.3 ps at FF (worst of register and output paths), both modes | release-5 |
+| hold, every corner, both modes | 0 ps | +8.1 ps at SS, +8.3 ps at TT, +3.3 ps at FF | release-5 |
+| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 415.0 ps against 413.8 ps for `clk` at SS, 290.2 against 308.3 at TT, 219.8 against 248.5 at FF | release-5 |
+| clock-pin slew | 60 ps at TT | 38.4 ps | release-5 |
+| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | 49.3 ps at FF, 57.1 at TT, 82.0 at SS at the tree stage: missed (`doc/plan.rst`, Skew) | release-5 |
+| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 35.6 ps of the mean (55.6 allowed) | release-5 |
+| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +2.09 ns | release-5 |
+| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-5 |
+| SLVT share | at most 28% of instances | 15.6% (10,946 of 70,192; `scripts/slvt_share` on the final database) | release-5 |
+| no unknown control output after reset | none | passes (`scripts/four_state`) | release-5 |
 | die area | at most 65,260 um2 | 65,254 um2 (361.26 x 180.63 um) | sign-off `goals` |
-| starting utilization | 52% | 51.9% at the floorplan with scan flops and taps | release-2 |
-| static IR drop | at most 3% per rail | 1.28% on VDD, 1.35% on VSS (9.5 mV); the chip grid has 1.65% left | release-2 |
-| power | (measured) | 143.6 mW at TT on the workload | release-2 |
+| starting utilization | 52% | 51.9% at the floorplan with scan flops and taps | release-5 |
+| static IR drop | at most 3% per rail | 1.28% on VDD, 1.36% on VSS (9.55 mV) | release-5 |
+| power | (measured) | 143.7 mW at TT on the workload | release-5 |
 | record-to-output latency | at most 12 cycles | 11 cycles | sign-off `goals` |
 | throughput | 1,000 records per 1,000 cycles | 1,000 | sign-off `goals` |
-| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-2 |
-| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 69,439 in the final netlist, 72,309 with taps; 2,575 of them hold cells (10,301 in release-1) | release-2 |
+| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-5 |
+| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 70,192 in the final netlist; 3,334 of them hold cells (2,575 in release-2) | release-5 |
 
 ## Runs
 
 | run | commit | what it was | result |
 |---|---|---|---|
 | release-1 | f93b9ac to f282a8d | first whole build and sign-off | SIGNOFF OPEN: hold, IR drop and the RTL match open |
-| release-2 | 437647f | one `make signoff` from a clean clone: new grid, chains ordered by the tree, hold repaired at global route, synthesis fix | SIGNOFF FAIL on hold alone (-16.0 ps at SS, 2 endpoints; -7.9 ps at FF, 13 endpoints); 26 checks pass |
+| release-2 | 437647f | one `make signoff` from a clean clone: new grid, chains ordered by the tree, hold repaired at global route, synthesis fix | SIGNOFF FAIL on hold alone (-16.0 ps at SS, 2 endpoints; -7.9 ps at FF, 13 endpoints); 26 checks pass; release 1.0 |
 | release-3 | e9120e4 | `make signoff` in a clone whose `build/` held release-2's stages up to detailed routing, unchanged by content, so only the ECO onward ran: delay cells at 430 endpoints | the router stopped at DRT-1231 in the ECO (`runs/release-3.rst`); nothing after it ran |
-| release-4 | 448deb7 | as release-3, with delay cells only where hold misses (122) and a router retry | ECO routed clean; SIGNOFF FAIL on hold alone: +3.1 ps SS, +6.8 ps TT, -1.2 ps FF on 7 SRAM write-data pins; 26 checks and every own check pass (`runs/release-4.rst`) |
+| release-4 | 448deb7 | as release-3, with delay cells only where hold misses (122) and a router retry | ECO routed clean; SIGNOFF FAIL on hold alone: +3.1 ps SS, +6.8 ps TT, -1.2 ps FF on 7 SRAM write-data pins (`runs/release-4.rst`) |
+| groute-4 | bb970a3 (global route) | global route with 15 ps more hold margin at SRAM inputs and 10 ps more on port paths; the step to extraction measured endpoint by endpoint | SS setup -49.3 ps after hold repair; 3 endpoints short of 3 ps on extraction (`runs/groute-4.rst`) |
+| groute-5 | uncommitted trial of groute-4's stage | as groute-4, SRAM inputs alone | the same -49.3 ps at SS (`runs/groute-5.rst`) |
+| corr-1 | aa39cdb | the flow's timing against sign-off's on groute-4's routed database | equal on all 19,978 endpoint-corner pairs once each corner's parasitics and then the constraints are read (`runs/corr-1.rst`) |
+| eco-1 | aa39cdb | routed ECO in rounds on groute-4's routed database | 106 faster flavours, 3 delay cells, one round; sign-off's `slack` alone passes (`runs/eco-1.rst`) |
+| release-5 | bb970a3 | one `make signoff` from a clean clone | SIGNOFF PASS, 28 checks; release 1.1 (`runs/release-5.rst`, `runs/release-1.1.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
