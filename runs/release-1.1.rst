@@ -53,7 +53,16 @@ workload; clock-pin slew 38.4 ps at TT; port registers within 35.6 ps of
 the mean clock arrival. The worst paths are in ``release-5-paths.txt`` and
 the run's figures in ``runs/signoff.csv``.
 
-RELEASE_VERDICT
+The release run, ``signoff run signoff/dcr_engine.toml --release -j 14``
+in the same clone on the same build, 17:56 to 18:31 UTC (``build/signoff/release.out``)::
+
+    PASS  record       19 of 19 items passed, 0 s
+            pass listed: 0 figures are not in runs/signoff.csv (--record writes them)
+            pass measured: 0 recorded figures were not measured
+    SIGNOFF PASS dcr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Under the release bars every check passed again, and ``record`` compared
+the run's figures with the ``runs/signoff.csv`` that the closing run wrote.
 
 Own checks on the final database (``build/signoff/summary.txt``)::
 
@@ -71,8 +80,9 @@ What went unchecked
 -------------------
 
 - ``antenna``: the kit has no antenna rules. ``frozen``, ``rebuilt``,
-  ``levels`` and ``faults`` have nothing listed. ``record`` wrote the run's
-  figures and compared none.
+  ``levels`` and ``faults`` have nothing listed. In the closing run
+  ``record`` wrote the figures and compared none; the release run compared
+  them (19 of 19).
 - The SRAM views are typical-only, so every timing figure through an SRAM
   is an estimate, and the GDS holds the SRAMs as empty cells.
 - The clock skew misses the plan's target (49.3 ps at FF against 20); hold

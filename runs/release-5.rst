@@ -100,7 +100,17 @@ IR drop VDD / VSS          1.28/1.35%  n/m         1.28/1.36%
 power at TT                143.6 mW    n/m         143.7 mW
 =========================  ==========  ==========  ==========
 
+Hold cells of the final database (``scripts/hold_buffers.tcl`` of 5d7185c,
+which also counts the ECO's cells)::
+
+    hold_buffers: total 3334 scan_link 192 functional_d 10 sram_input 2 chained 10 other 3120 delay_cells 3330 eco_cells 1
+
 Own checks (``build/signoff/summary.txt``, 17:59 UTC): floorplan 11 of 11,
 scan shift 19 of 19 on the final netlist, four-state 11 of 11, SLVT 15.6%
 (10,946 of 70,192), GDS layers 7 of 7; ``signoff.sh: 0 unlisted
 failures``. ``scripts/check_views`` read back 18 of 18 views.
+
+The release run on the same build (``signoff run signoff/dcr_engine.toml
+--release -j 14``, 17:56 to 18:31 UTC)::
+
+    SIGNOFF PASS dcr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -8,7 +8,7 @@ The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 t
 
 ## Status
 
-The block is signed off. Release 1.1 is commit bb970a3, whose `make signoff` from a clean clone (run `release-5`, `runs/release-5.rst`, release record `runs/release-1.1.rst`) ended SIGNOFF PASS with all 28 checks passing and `signoff/pending` empty: setup at every corner (+2.7 ps at SS), hold at SS, TT and FF in both modes (+8.1, +8.3 and +3.3 ps), DRC (258 rules), LVS, static IR drop (1.28% and 1.36% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. RELEASE_STATUS Hold was closed by three changes (`doc/plan.rst`, Hold and Extraction correlation): the flow now reads each corner's extracted parasitics and then the constraints, as sign-off does, so that its hold figures equal sign-off's (run `corr-1`); global route repairs hold with 15 ps more margin at the SRAM inputs and 10 ps more on the paths from ports, whose step to extraction is largest (run `groute-4`); and the routed ECO mends what is left in routed rounds sized from each endpoint's residual (run `eco-1`). Release 1.0 (437647f, run `release-2`) was not signed off. Still open: the clock skew misses the plan's target (49.3 ps at FF against 20), so hold is met by repair rather than by the tree; and a rebuild repeats release-5 only to within one mirrored cell at the tree stage (`runs/release-5.rst`). The RTL is frozen at a841575.
+The block is signed off. Release 1.1 is commit bb970a3, whose `make signoff` from a clean clone (run `release-5`, `runs/release-5.rst`, release record `runs/release-1.1.rst`) ended SIGNOFF PASS with all 28 checks passing and `signoff/pending` empty: setup at every corner (+2.7 ps at SS), hold at SS, TT and FF in both modes (+8.1, +8.3 and +3.3 ps), DRC (258 rules), LVS, static IR drop (1.28% and 1.36% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. `signoff run --release` on the same build passed too (SIGNOFF PASS, 29 checks, its `record` check comparing the run with `runs/signoff.csv`). Hold was closed by three changes (`doc/plan.rst`, Hold and Extraction correlation): the flow now reads each corner's extracted parasitics and then the constraints, as sign-off does, so that its hold figures equal sign-off's (run `corr-1`); global route repairs hold with 15 ps more margin at the SRAM inputs and 10 ps more on the paths from ports, whose step to extraction is largest (run `groute-4`); and the routed ECO mends what is left in routed rounds sized from each endpoint's residual (run `eco-1`). Release 1.0 (437647f, run `release-2`) was not signed off. Still open: the clock skew misses the plan's target (49.3 ps at FF against 20), so hold is met by repair rather than by the tree; and a rebuild repeats release-5 only to within one mirrored cell at the tree stage (`runs/release-5.rst`). The RTL is frozen at a841575.
 
 Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
 
