@@ -171,3 +171,135 @@ flow runs keep their records in ``runs/``.
        specification gives the read order.
      - ``+test=axi`` (readback while traffic runs, and each total read must
        be one that existed).
+
+Clock tree review
+-----------------
+
+The clock structure of release 1.2 (plan, Tree plan, Causes of skew,
+Latency balance, SRAM clocks and ``clk_ctl``) was reviewed before the
+closing run, from the requirements and the changed plan alone. The review
+worked the gated groups, the ``clk_ctl`` balance and its crossings, the
+SRAM clock pins, scan shift with its lockup latches and the port budgets'
+reference register through the plan, and showed twelve faults (rows 13 to
+24). Rows 13 to 17 are margins that the plan cannot settle on paper, and
+each is covered by a measurement of the closing run. Rows 18 to 24 were
+fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - A mouth driver hung three levels up gave the ways 35 to 55 ps of
+       lead at SS but only 3 to 22 ps at FF. Two more levels add about
+       12 ps each at FF, so five levels may fall short of 50 ps at FF,
+       and a way short of its lead takes hold cells at its address pins,
+       where one delay cell on a long wire took 209 ps at SS in
+       ``groute-4``.
+     - high
+     - The plan derives the hold cells from the lead that each way gets,
+       not from the aim, and the lead is measured per way at SS, TT and
+       FF on the tree stage and on the final database.
+     - Run ``release-6``: ``scripts/clock_groups.tcl`` (each way against
+       the registers), ``scripts/hold_buffers.tcl`` (cells by SRAM pin),
+       sign-off ``slack`` at SS.
+   * - 14
+     - A register file's write data carried the worst setup path at SS
+       (2.7 ps). Its launching leaf and the register file are separate
+       groups, each balanced to within the tolerance, so the path can
+       lose a few ps of setup to the balance.
+     - medium
+     - Setup is repaired after the tree on the balanced clocks, so the
+       balance's few ps are mended with the path. The register files
+       keep the registers' arrival and get no lead.
+     - Run ``release-6``: sign-off ``slack`` at SS; worst path per mode
+       and corner in the run record.
+   * - 15
+     - ``clk_ctl`` is balanced at SS. The ``clk`` tree carries more wire,
+       so ``clk_ctl`` arrives early at TT and FF, and a ``clk_ctl`` to
+       ``clk`` link loses hold there; with the derate on the two unshared
+       trees the review's sum gave -35 ps at FF before repair.
+     - medium
+     - Kept at SS, since release 1.1 left 21.4 ps of hold on these
+       crossings after repair (release-2). The plan states the parting
+       and gives each release's crossing slacks.
+     - Run ``release-6``: crossing slacks at SS, TT and FF, one corner a
+       session; sign-off ``slack``.
+   * - 16
+     - A scan link between a gated and an ungated cluster shares only
+       the root, so the 5% derate on both unshared paths (about 20 ps at
+       FF) eats most of its hold. The chain order is taken at FF, and the
+       output word leaves come 21 ps early at SS only, so a link can
+       launch early at SS.
+     - medium
+     - Hold cells at SI pins are counted at each stage and set against
+       the release 1.1 count, and the ECO mends what extraction shows.
+     - Run ``release-6``: ``scripts/hold_buffers.tcl`` (flop SI class);
+       sign-off ``slack`` in both modes.
+   * - 17
+     - The balance works on placement estimates, and clock arrivals move
+       by up to 50 ps between global route and extraction, unevenly by
+       region, so groups balanced to 2 ps may part after routing.
+     - medium
+     - The skew and the way lead are measured again on the final
+       database with extracted parasitics. A trim of the balance on the
+       routed database is left open.
+     - Run ``release-6``: ``scripts/clock_groups.tcl`` with the final
+       SPEF.
+   * - 18
+     - With a tolerance past the aim, a padded group can become the
+       latest, and if the aim followed the latest group each round could
+       raise the insertion delay.
+     - low
+     - The aims are fixed from the first timing (plan, Latency balance).
+     - The balance's log gives the aims of every round.
+   * - 19
+     - The plan did not say whether the ``clk_ctl`` balance and the second
+       scan stitch run before or after the latency balance. Before it,
+       ``clk_ctl`` would end about 40 ps early and the chain order would
+       be reversed on padded clusters.
+     - low
+     - Both run after it, and the ``clk_ctl`` buffers are LVT ``BUFx4``
+       (plan, Tree plan and ``clk_ctl``).
+     - The tree stage's log, in order.
+   * - 20
+     - The reference register of the ``clk_ctl`` ports was not named. Counted
+       from the ``clk`` mean, an AXI output would lose the ``clk_ctl``
+       tree's lead at FF.
+     - low
+     - Each port counts from the register nearest its own clock's mean
+       (plan, Port budgets).
+     - ``constraints/func.sdc``; the route stage's log names both
+       registers.
+   * - 21
+     - The Hold section said that the scan link's launch clock moved less
+       than its capture clock from global route to extraction, which
+       would be a gain, not the 34 ps loss it reports.
+     - low
+     - Corrected: the launch clock and data came 84 ps earlier and the
+       capture clock 50 ps.
+     - Run record ``groute-4``.
+   * - 22
+     - In shift mode both ports carry the same test clock, so ``clk_ctl``
+       does fall with ``clk``, against the plan's wording.
+     - low
+     - The latch opens on a falling ``clk`` edge, which no rising
+       ``clk_ctl`` edge meets.
+     - ``scripts/scan_shift``; sign-off ``slack`` in mode ``shift``.
+   * - 23
+     - The balance needs a lead at TT for the ways, and the plan gave
+       none.
+     - low
+     - 65 ps at TT (plan, SRAM clocks).
+     - ``flow/cts.tcl``.
+   * - 24
+     - "Fine pad" was used without a definition.
+     - low
+     - Coarse pads are RVT ``BUFx2`` and fine pads SLVT ``BUFx2`` (plan,
+       Latency balance).
+     - None needed.

@@ -471,8 +471,11 @@ typical-only). The ports on ``clk_ctl`` are the AXI4-Lite ports and
 Port budgets
 ~~~~~~~~~~~~
 
-Budgets count from the mean clock arrival at the registers, so they don't
-move with the insertion delay. Minimum delays are 0.
+Budgets count from the mean clock arrival at the registers of the port's
+own clock, so they don't move with the insertion delay: the constraints
+take the ``clk`` register nearest the ``clk`` mean for the ``clk`` ports and
+the ``clk_ctl`` register nearest the ``clk_ctl`` mean for the AXI ports and
+``rst_ctl_n``. Minimum delays are 0.
 
 =============  ==============  ===========  ==========  ===========
 Ports          Edge and layer  Clock        Input (ps)  Output (ps)
@@ -497,48 +500,191 @@ thirds, the mouth logic under each of the eight channels, the update pipeline
 and multiplier at the centre, the exposure cluster east of centre and the
 output FIFO at the delta pins. Long-lived enabled registers (parking entries,
 FIFO words, write buffer entries and the configuration) hang behind ``ICGx1``
-gates, one a word or entry.
+gates, one a word or entry, 53 gates in all.
 
-The SRAM clock pins are taken off the macro tree and hung on the register
-tree, so that the ways and register files are clocked like the registers that
-talk to them. The ways stand upside down (see Macro row), so a way's clock pin
-is on M4 0.4 um above the macro's south edge, at the channel mouth. Each way
-gets its own buffer in the top logic row under its clock pin, and a short
-leaf to the pin with a wide rule on M5 and M7. The mouth buffer stands in
-for a leaf buffer: a driver placed beside the nearest leaf's own driver, on
-the same input net, feeds the mouth buffers of that neighbourhood, so an
-SRAM sees as many buffers as a register and no leaf net carries their
-load. Hung on the leaf's input net instead, the mouth buffers of banks 6
-and 7 loaded the far end of an 80 um net, and that net's leaves and ways
-came 40 to 50 ps late (run ``cts-3``). A register file's clock pins are at its north end, under
-the mouth gap, so its buffer stands in the rows above it. The first tree,
-with the ways upright and the clock pin 84 um up the channel, gave 163 to
-165 ps of slew at TT and clocked the ways about 150 ps late (runs ``cts-1``
-and ``route-1``); a wide M7 leaf up the channel could not be forced on one
-net with this router. The slew at every SRAM and register-file clock pin is
-checked in the clock tree run record and by sign-off.
+The tree is built in three steps at the tree stage:
+
+1. The tree builder builds the ``clk`` tree from the port with sink
+   clustering, LVT buffers (``BUFx4``, ``BUFx8`` and ``BUFx12f``) and the
+   clock wires estimated on M5. It gives each gated net a subtree of its
+   own under the gate.
+2. The SRAM clock pins are hung on that tree at the channel mouths. A way's
+   mouth buffer is fed from a driver two levels above the nearest leaf, so
+   that the ways can lead the registers, and a register file's from a driver
+   beside the nearest leaf's own driver, so that it arrives with them.
+3. The latency balance (``flow/clock_balance.tcl``) brings every leaf group
+   to one arrival, described below.
+
+The ``clk_ctl`` balance and the second scan stitch (see Test) follow these
+three steps, so both see the padded tree.
+
+We use LVT buffers because the insertion delay sets the skew that a given
+mismatch of wire and load leaves. On the placement of release 1.1, before
+any balancing, the tree builder's trees gave:
+
+=======  ==============  ==============  ==============
+Buffers  SS mean (ps)    Skew SS/TT/FF   Run
+=======  ==============  ==============  ==============
+RVT      448.7           82.0/57.1/49.3  ``release-5``
+LVT      388.0           65.7/46.7/38.6  ``tree-A``
+SLVT     355.9           64.5/46.2/38.1  ``tree-B``
+=======  ==============  ==============  ==============
+
+SLVT would buy another 32 ps of insertion and no skew, for about 1,800 more
+SLVT cells on the clock, so the tree stays LVT.
+
+Causes of skew
+~~~~~~~~~~~~~~
+
+The arrivals of release 1.1's tree by group (``scripts/clock_groups.tcl`` on
+the tree stage of run ``release-5``, placement estimates, mean offset from
+all 11,724 registers) show where the 82.0 / 57.1 / 49.3 ps of skew at SS /
+TT / FF came from:
+
+=====================================  =========  =====  =====  =====
+Group                                  Registers  SS     TT     FF
+=====================================  =========  =====  =====  =====
+``u_control_core`` response gate       65         -24.1  -14.9  -10.4
+``u_park`` entry gates                 1,010      -15.2  -10.9  -8.9
+``u_table`` write-buffer gates         3,289      -8.3   -6.5   -5.7
+ungated registers                      5,296      +4.7   -0.4   -2.2
+``u_output`` word gates                1,920      +9.4   +17.3  +19.5
+=====================================  =========  =====  =====  =====
+
+The tree builder puts the 53 gates on a tree of their own, builds each
+gated net's subtree alone and balances the two only by level count. A gated
+group therefore lands early or late as a whole, by its subtree's depth (8
+to 12 cells from the port against 13 for the ungated registers) and by the
+length of its trunk. The output word gates sit at the east end, at the far
+end of the gates' tree, and are late. Inside the write-buffer gates the
+spread is by bank: bank 1's groups came 37 ps early at SS and bank 2's 21
+ps late. The ungated registers under banks 6 and 7 hang on leaves fed by
+one long net and came up to 44 ps late at SS. Each of these is a whole
+group early or late, so it can be mended at the group's root.
+
+Latency balance
+~~~~~~~~~~~~~~~
+
+After the tree and the mouth buffers, every leaf group (the sinks of one
+leaf net) is timed at SS, TT and FF, as the middle of its earliest and
+latest sink over up to 16 sinks. The aim at each corner is the latest
+register group at that corner, and for the ways that aim less the ways'
+lead. A group can take as many pads as keep it within a small tolerance of
+the aim at every corner (4, 3 and 2 ps at SS, TT and FF), so a pad never
+makes a group the latest at any corner. A pad goes in front of the highest
+tree node whose whole subtree can take it, so a pad ahead of a gate serves
+all of its registers, and one ahead of the output word gates' branch all
+1,920.
+
+The pads are ``BUFx2`` cells. Coarse pads (RVT), about 27 / 19 / 14 ps at
+SS / TT / FF, go in first; fine pads (SLVT), about 15.5 / 11.5 / 9.3 ps,
+then fill in. The pad delays are measured on the pads in place after each
+round, and the rounds repeat on the new timing until no group can take
+another pad. The aims are fixed from the first timing, so a group that a
+pad takes past the aim within the tolerance does not move the aim for the
+others. A pad
+also takes its node's input load off the net above, which speeds up the
+node's siblings, and the next round finds those short. A leaf whose own
+sinks spread by more than 5 ps at FF is split first: its early half gets a
+fine pad of its own.
+
+The residue is a matter of shape. A pad adds cell delay, which grows by
+about 1.9 times from FF to SS, while a long trunk adds wire delay, which
+does not. A group with more wire than the others cannot be brought to the
+aim at SS and FF at once. After the balance, the output word leaves still
+come about 21 ps early at SS while on time at FF, and some write-buffer
+leaves of bank 5, 15 cells from the port, come late at SS and on time at
+FF (tree-stage trial ``tree-E``). The balance leaves such a group early at
+the corner where it cannot be mended rather than late at another.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM clock pins are taken off the macro tree, since the builder would
+put the 24 pins on a macro tree of their own. The ways stand upside down
+(see Macro row), so a way's clock pin is on M4 0.4 um above the macro's
+south edge, at the channel mouth. Each way gets its own buffer in the top
+logic row under its clock pin, and a short leaf to the pin with a wide rule
+on M5 and M7. A register file's clock pins are at its north end, under the
+mouth gap, so its buffer stands in the rows above it. Hung directly on a
+leaf's input net, the mouth buffers of banks 6 and 7 loaded the far end of
+an 80 um net, and that net's leaves and ways came 40 to 50 ps late (run
+``cts-3``), so each mouth buffer has a driver of its own that hangs on the
+tree above. The first tree, with the ways upright and the clock pin 84 um
+up the channel, gave 163 to 165 ps of slew at TT and clocked the ways about
+150 ps late (runs ``cts-1`` and ``route-1``). The slew at every SRAM and
+register-file clock pin is checked in the clock tree run record and by
+sign-off.
+
+The ways lead the registers by up to 30 ps at FF (55 at SS, 40 at TT), and
+the register files arrive with the registers. The lead comes from hold.
+Every way input has a hold time of 50 ps in the kit's view, flat over the
+slews that occur, and the timing adds 8 ps of uncertainty. The launching
+flops (all ``SDFHx1`` RVT) give 35.6 to 38.0 ps of clock to QN at FF, and
+the shortest data paths to a way's write data take about 46 ps. With the
+way clocked with the registers that is about 10 ps short at the median pin
+and 38 ps at the worst, since the pins sit at the far end of the mouth and
+arrive some 20 ps after their launching flops. Release 1.1 mended that
+with 2,787 hold cells at the SRAM inputs, 2,608 of them at the ways' write
+data (``scripts/hold_buffers.tcl`` on run ``release-5``), out of 3,334
+hold cells in all.
+
+A lead of L at FF raises the hold slack of every way input by L. Measured
+on release 1.1's final database with all hold cells set to zero delay, 2,048
+write-data pins, 128 address pins and 32 enables were short of the 23 ps
+that global route repairs to at the SRAM inputs (8 ps plus 15 ps for the
+step to extraction, see Hold) as follows:
+
+=========  ==============  =============  ==========
+Lead (FF)  Write data      Address        Enables
+=========  ==============  =============  ==========
+0          2,038           128            32
+30         1,134           54             5
+45         about 400       about 6        about 1
+50         165             0              0
+=========  ==============  =============  ==========
+
+A lead costs setup into the ways at SS and gains it on the read paths out
+of them. Without hold cells the ways' worst setup at SS is 235.6 ps on write
+data and 288.8 ps on addresses, and the read paths into the B1 registers
+have 17.4 ps, so the lead costs the inputs nothing that matters. The read
+paths' hold at FF (191.8 ps, from the SRAM's 218 ps of clock to output)
+takes it easily. The lead is made of the tree's own levels, and a level
+skipped is partly paid back in trunk wire, whose delay does not shrink at
+FF. On the release 1.1 placement, drivers two levels above the leaf's
+driver gave the ways 17 to 52 ps of lead at SS and -4 to 30 ps at FF
+(trial ``tree-C``); three levels gave 31 to 51 ps at SS but only 1 to
+20 ps at FF (trial ``tree-F``); and five levels, where three drivers served
+all sixteen ways over long trunks, left the ways late (trial ``tree-G``).
+The drivers therefore hang two levels up, and the balance pads a way only
+as far as its aim of 30 ps at FF (40 at TT, 55 at SS). In trial ``tree-C``
+that left 62 hold cells at the SRAM inputs after the tree stage and 526
+after global route, against 1,635 and 2,787 in release 1.1.
+
+The register files cannot lead. Their write data carries the block's worst
+setup path at SS (2.7 ps in release 1.1, from the read-modify-write of the
+exposure update), and without hold cells their inputs hold at FF with
+12.1 ps or more on write data and -9.3 ps on three read addresses.
+
+``clk_ctl``
+~~~~~~~~~~~
 
 The ``clk_ctl`` tree is small (the AXI slave and the control half) and
-would arrive early, so it is balanced to the insertion delay of the ``clk``
-tree, and the two stay edge-aligned at the registers. What remains between
-them is timed like any skew, both ways. The balance is struck at SS, where
-the setup of the crossings is tightest. At TT and FF the ``clk_ctl``
-registers then arrive 18 and 29 ps before the ``clk`` registers, which
-costs the crossings hold slack from ``clk_ctl`` to ``clk``. The worst
-crossing slacks of the closing layout on extracted parasitics, one corner a
-session, show that this is enough (run ``release-2``):
-
-=======  ===============  ===============  ===============  ===============
-Corner   clk to clk_ctl   clk to clk_ctl   clk_ctl to clk   clk_ctl to clk
-         setup (ps)       hold (ps)        setup (ps)       hold (ps)
-=======  ===============  ===============  ===============  ===============
-SS       275.8            76.2             68.8             110.1
-TT       334.1            65.1             409.5            54.5
-FF       366.5            60.6             470.7            21.4
-=======  ===============  ===============  ===============  ===============
-
-The smallest, 21.4 ps of hold at FF, is also what the chip's clock unit
-may let ``clk_ctl`` lead ``clk`` at the block's pins (``doc/integration.rst``).
+would arrive early, so LVT ``BUFx4`` buffers at its root delay it to the
+mean insertion delay of the ``clk`` registers at FF. The ``clk`` tree
+carries more wire than the ``clk_ctl`` tree and its buffers, so the two
+part at the other corners. Struck at SS, as up to release 1.1, the balance
+left ``clk_ctl`` 29 ps early at FF in release 1.1 and 24 ps early in trial
+``tree-G``, and the crossings from ``clk_ctl`` to ``clk`` took hold cells
+there. Struck at FF, ``clk_ctl`` comes late at SS instead, which costs the
+crossings from ``clk_ctl`` to ``clk`` setup at SS, where they had 68.8 ps
+(release-2), and those from ``clk`` to ``clk_ctl`` hold at SS, where they
+had 76.2 ps. The crossing slacks of each release are given below. The first buffer also relieves the port's driver and reads short
+of the others, so the buffers go in over a few rounds, each measuring the
+step again, and the last goes in only if it halves the gap. In one trial
+that added them all from the first buffer's step, ``clk_ctl`` came 87 ps
+late at SS (tree-stage trial ``tree-C``). What remains between the two
+clocks is timed like any skew, both ways.
 
 Skew
 ~~~~
@@ -551,17 +697,22 @@ to about 20 ps of skew at FF without a hold cell. We therefore aim for 20
 ps over all ``clk`` registers at FF, which is about 25 ps at TT and 35 ps
 at SS, where every delay is longer.
 
-The tree misses this target. The tree of release 1.1 (run ``release-5``,
-the same as release-2's) gives 82.0 ps at SS, 57.1 ps at TT and 49.3 ps
-at FF over 11,724 registers. Two causes are known. The groups behind clock gates get a
-subtree under the gate and arrive early or late as a group (the parking
-buffer's gates early, the write-buffer gates late), and the sparse logic
-under banks 6 and 7 hangs on leaves fed by one long net. The tree
-builder's ``-balance_levels`` changed no arrival, and feeding the mouth
-buffers from their own drivers took the TT skew from 61.2 to 46.3 ps on
-release-1's placement (run ``cts-3``). The rest is left to hold repair:
-the chains are ordered so that their links need no hold cells, and the
-functional paths that cross the skew get hold cells at global route.
+Release 1.1's tree gave 82.0 ps at SS, 57.1 ps at TT and 49.3 ps at FF over
+11,724 registers (run ``release-5``), for the causes in the table above.
+The balanced tree meets the three targets at the tree stage on placement
+estimates (31.4, 19.1 and 17.3 ps, trial ``tree-F``). The figures of
+release 1.2 at the tree stage and on the final database with extracted
+parasitics are in its run record.
+
+The insertion delay follows from the same structure. A register sits 13 to
+15 cells from the port: the root buffer, the builder's levels of LVT
+``BUFx8`` and ``BUFx12f`` on M5 wire, the leaf buffer and, behind a gate,
+the gate and its subtree. Such a stage takes about 30 ps at SS with its
+wire (388.0 ps over 13 cells for the unbalanced LVT tree, trial
+``tree-A``), and the balance lifts every group towards the latest, which
+adds about 17 ps to the mean. We therefore expect about 405 ps at SS,
+against 448.7 ps in release 1.1, and ``clk_ctl`` follows the ``clk`` mean
+at FF.
 
 Hold
 ~~~~
@@ -589,8 +740,8 @@ Most endpoints move by a few ps either way; the losses reach 34 ps at SS,
 
 * a scan link between clusters, ``u_table`` bank 7 ``buffer_entry[144]``
   to ``u_exposure.word[44]`` SI, whose capture clock came 50 ps earlier on
-  extraction than in the global-route estimate at SS (32 at FF) while its
-  launch clock moved less;
+  extraction than in the global-route estimate at SS (32 at FF), and its
+  launch clock and data together 84 ps earlier;
 * SRAM inputs of bank 0 (up to 20 ps at FF, address and write data alike);
 * paths from ports into the input and control registers (up to 23 ps at TT).
 
@@ -691,7 +842,7 @@ The ``SDFH`` scan flops have only QN, so the data inverts at every flop and
 the scan shift simulation expects that. The ``clk_ctl`` flops sit at the
 west edge and end their chain, behind a lockup latch on the ``clk`` side,
 since the two trees differ in insertion delay in shift mode. The latch
-opens on a falling ``clk`` edge, which no ``clk_ctl`` edge meets. The clock gates
+opens on a falling ``clk`` edge, which no rising ``clk_ctl`` edge meets. The clock gates
 take ``scan_en`` as their test enable, so gated flops shift with the others.
 
 No tester figure is given for the scan ports, so half of the 5.0 ns period

@@ -42,8 +42,8 @@ puts "cts: [dict size $macro_clocks] macros taken off the tree"
 
 # Trees from the west edge pins along the logic band
 clock_tree_synthesis -sink_clustering_enable -balance_levels -repair_clock_nets \
-    -root_buf BUFx12f_ASAP7_75t_R \
-    -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -96,6 +96,12 @@ dict for {name pins} $macro_clocks {
         }
     }
 }
+# The ways' clock pins lead the registers (plan, SRAM clocks), so their
+# drivers hang two levels above the nearest leaf's driver, and the
+# latency balance pads each of them to the lead. The register files keep
+# the registers' arrival: their write data carries the block's worst setup
+# path.
+set mouth_climb {fakeram_256x128 2 fakeregfile_128x64 0}
 set macro_buffers {}
 set trunks {}
 dict for {name pins} $macro_clocks {
@@ -137,9 +143,15 @@ dict for {name pins} $macro_clocks {
     set feeder [$feeder getInst]
     set feeder_input [$feeder findITerm A]
     if {$feeder_input eq "NULL"} { error "[$feeder getName] ahead of [$nearest getName] is not a buffer" }
+    for {set level 0} {$level < [dict get $mouth_climb [[$inst getMaster] getName]]} {incr level} {
+        set upper [[$feeder_input getNet] getFirstOutput]
+        if {$upper eq "NULL" || [[$upper getInst] findITerm A] eq "NULL"} break
+        set feeder [$upper getInst]
+        set feeder_input [$feeder findITerm A]
+    }
     if {![dict exists $trunks [$feeder getName]]} {
         set trunk_index [dict size $trunks]
-        set driver [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] macro_clock_driver_$trunk_index]
+        set driver [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] macro_clock_driver_$trunk_index]
         lassign [$feeder getLocation] feeder_x feeder_y
         $driver setLocation $feeder_x $feeder_y
         $driver setPlacementStatus PLACED
@@ -152,7 +164,7 @@ dict for {name pins} $macro_clocks {
     }
     set source [dict get $trunks [$feeder getName]]
     set index [llength $macro_buffers]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] macro_clock_buffer_$index]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] macro_clock_buffer_$index]
     $buffer setLocation $mouth_x $mouth_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $source
@@ -170,15 +182,32 @@ detailed_placement
 estimate_parasitics -placement
 puts "cts: [llength $macro_buffers] macro clock buffers at the channel mouths, fed by [dict size $trunks] drivers"
 
+# Latency balance of clk
+source [file dirname [info script]]/clock_balance.tcl
+set macro_lead {
+    fakeram_256x128 {SS 55.0 TT 40.0 FF 30.0}
+    fakeregfile_128x64 {SS 0.0 TT 0.0 FF 0.0}
+}
+set pad_cells {
+    BUFx2_ASAP7_75t_R {SS 30.0 TT 20.6 FF 15.4}
+    BUFx2_ASAP7_75t_SL {SS 20.0 TT 14.0 FF 11.0}
+}
+set pads [clock_balance clk $macro_lead $pad_cells {SS 4.0 TT 3.0 FF 2.0} 14]
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $pads clock pads"
+
 # Mean latency of a clock's registers at one corner, in ps
 proc mean_latency {clock corner} {
     return [mean_clock_arrival $clock $corner]
 }
 
 # clk_ctl reaches its hundred registers far sooner than clk its twelve
-# thousand. Buffers at its root delay it to the mean of clk, to within half
-# a buffer, so that the two stay edge-aligned at the registers.
-set balance_cell BUFx4_ASAP7_75t_R
+# thousand. Buffers at its root delay it to the mean of clk at FF, to within
+# half a buffer. The clk tree carries more wire, so struck at SS the
+# balance left clk_ctl 24 ps early at FF, where its crossings into clk
+# took hold cells (plan, clk_ctl).
+set balance_cell BUFx4_ASAP7_75t_L
 set root [$block findNet clk_ctl]
 set root_box [[lindex [$root getBTerms] 0] getBBox]
 set root_location [list [expr {[$root_box xMax] / double($dbu) + 2.0}] [expr {[$root_box yMin] / double($dbu)}]]
@@ -193,21 +222,24 @@ proc add_balance_buffer {} {
     }
     incr balance_buffers
 }
-set gap [expr {[mean_latency clk SS] - [mean_latency clk_ctl SS]}]
-puts [format "cts: clk_ctl %.1f ps early at SS" $gap]
-if {$gap > 0} {
-    add_balance_buffer
-    estimate_parasitics -placement
-    set first_gap $gap
-    set gap [expr {[mean_latency clk SS] - [mean_latency clk_ctl SS]}]
-    set step [expr {max($first_gap - $gap, 1.0)}]
-    set count [expr {int(round($gap / $step))}]
-    for {set index 0} {$index < min($count, 40)} {incr index} {
+set gap [expr {[mean_latency clk FF] - [mean_latency clk_ctl FF]}]
+puts [format "cts: clk_ctl %.1f ps early at FF" $gap]
+
+# The first buffer also relieves the port's driver, so it reads short of
+# the others. The first round adds half of what the gap asks for, each
+# later round one fewer, and each measures the step again. The last buffer
+# goes in only if it halves the gap.
+set step 20.0
+for {set round 0} {$round < 8 && $gap > $step / 2} {incr round} {
+    set count [expr {max(1, $round ? int(round($gap / $step)) - 1 : int($gap / $step / 2))}]
+    for {set index 0} {$index < $count} {incr index} {
         add_balance_buffer
     }
     estimate_parasitics -placement
-    set gap [expr {[mean_latency clk SS] - [mean_latency clk_ctl SS]}]
-    puts [format "cts: clk_ctl %.1f ps early at SS after %d buffers of %.1f ps" $gap $balance_buffers $step]
+    set last_gap $gap
+    set gap [expr {[mean_latency clk FF] - [mean_latency clk_ctl FF]}]
+    set step [expr {max(($last_gap - $gap) / $count, 1.0)}]
+    puts [format "cts: clk_ctl %.1f ps early at FF after %d buffers, %.1f ps a buffer" $gap $balance_buffers $step]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -235,7 +267,6 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 0 -max_utilization 70
 set_dont_use $hold_cells
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

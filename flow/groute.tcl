@@ -22,6 +22,11 @@ set block [ord::get_db_block]
 set reports $::env(REPORT_DIR)
 set start [clock seconds]
 
+# Cells are mirrored here, straight after the database is read. At the end
+# of the tree stage's repair the same command flipped a few cells one way in
+# one build and the other way in the next, from identical placements.
+optimize_mirroring
+
 # Congested cells in a report of the global router, one marker each. The
 # router writes the report only when congestion is left.
 proc congestion_count {path} {

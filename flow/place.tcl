@@ -74,7 +74,6 @@ global_connect
 
 # Detailed placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 

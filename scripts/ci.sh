@@ -112,6 +112,17 @@ hold_step_fails_on_bad_input() {
 
 step four_state scripts/four_state --work build/scan/ci_four_state
 step hold_step_bad_input hold_step_fails_on_bad_input
+
+# A mirrored cell must fail the comparison of two builds
+repeat_check_fails_on_bad_input() {
+    scripts/repeat_check --def tests/cases/repeat_placed.def tests/cases/repeat_placed.def || return 1
+    if scripts/repeat_check --def tests/cases/repeat_placed.def tests/cases/repeat_mirrored.def; then
+        echo "repeat_check passed a mirrored cell"
+        return 1
+    fi
+    return 0
+}
+step repeat_check_bad_input repeat_check_fails_on_bad_input
 step four_state_bad_input four_state_fails_on_bad_input
 step slvt_share_bad_input slvt_share_fails_on_bad_input
 step gds_layers_bad_input gds_layers_fails_on_bad_input

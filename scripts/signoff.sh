@@ -56,5 +56,30 @@ own four_state scripts/four_state --work build/scan/signoff_four_state
 own slvt_share scripts/slvt_share $FLOW/8_final.odb
 own gds_layers scripts/gds_layers $FLOW/8_final.gds
 
+# Clock and hold figures of the tree stage and the final database, and
+# pictures of the clock tree; these judge nothing, but one that cannot run
+# fails the run
+figure() {
+    local name=$1
+    shift
+    if "$@" > $OUT/figure_$name.log 2>&1; then
+        note "figure $name: written"
+    else
+        note "figure $name: FAILED ($(tail -1 $OUT/figure_$name.log))"
+        failed=$((failed + 1))
+    fi
+}
+QUIET="openroad -no_init -no_splash -threads 4 -exit"
+figure clock_groups_cts env CHECK_ODB=$FLOW/6_cts.odb GROUP_DETAIL=12 $QUIET scripts/clock_groups.tcl
+figure clock_groups_final env CHECK_ODB=$FLOW/8_final.odb SPEF=$FLOW/8_final.spef GROUP_DETAIL=12 $QUIET scripts/clock_groups.tcl
+figure clock_report scripts/clock_report $FLOW
+for stage in 6_cts 7_groute 8_final; do
+    figure hold_buffers_$stage env CHECK_ODB=$FLOW/$stage.odb $QUIET scripts/hold_buffers.tcl
+done
+for stage in 6_cts 8_final; do
+    figure clock_picture_$stage env CHECK_ODB=$FLOW/$stage.odb PICTURE=$OUT/clock_tree_$stage.png QT_QPA_PLATFORM=offscreen \
+        openroad -gui -no_init -no_splash -threads 2 -exit scripts/clock_picture.tcl
+done
+
 note "signoff.sh: $failed unlisted failures"
 exit $((failed > 0))
