@@ -202,9 +202,10 @@ fixed in the plan.
        where one delay cell on a long wire took 209 ps at SS in
        ``groute-4``.
      - high
-     - The plan derives the hold cells from the lead that each way gets,
-       not from the aim, and the lead is measured per way at SS, TT and
-       FF on the tree stage and on the final database.
+     - The drivers hang two levels up, not five (five left the ways late
+       in trial ``tree-G``), with an aim of 30 ps at FF. The plan derives
+       the hold cells from the lead that each way gets, not from the aim,
+       and the lead is measured per way at SS, TT and FF.
      - Run ``release-6``: ``scripts/clock_groups.tcl`` (each way against
        the registers), ``scripts/hold_buffers.tcl`` (cells by SRAM pin),
        sign-off ``slack`` at SS.

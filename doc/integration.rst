@@ -15,6 +15,10 @@ bb970a3 (release record ``runs/release-1.1.rst``). Figures that name run
 ``release-2`` (commit 437647f, release 1.0) were not measured again on
 release-5: that run has the same RTL, floorplan, grid, placement and clock
 tree, and differs from global route on (hold cells and the routed ECO).
+Release 1.2, whose clock tree is rebuilt (*Drop-copy reconciliation
+engine*, Tree plan), is not signed off yet, and its views are not released:
+every figure on this page is still release 1.1's or an older run's, as
+named.
 
 Outline
 -------

@@ -657,9 +657,11 @@ driver gave the ways 17 to 52 ps of lead at SS and -4 to 30 ps at FF
 20 ps at FF (trial ``tree-F``); and five levels, where three drivers served
 all sixteen ways over long trunks, left the ways late (trial ``tree-G``).
 The drivers therefore hang two levels up, and the balance pads a way only
-as far as its aim of 30 ps at FF (40 at TT, 55 at SS). In trial ``tree-C``
-that left 62 hold cells at the SRAM inputs after the tree stage and 526
-after global route, against 1,635 and 2,787 in release 1.1.
+as far as its aim of 30 ps at FF (40 at TT, 55 at SS). In the closing run
+of release 1.2 (run ``release-6``) the ways lead the registers' mean by 3
+to 35 ps at FF and 25 to 62 ps at SS, and the SRAM inputs needed no hold
+cell after the tree stage and 293 after global route, against 1,635 and
+2,787 in release 1.1.
 
 The register files cannot lead. Their write data carries the block's worst
 setup path at SS (2.7 ps in release 1.1, from the read-modify-write of the
@@ -775,6 +777,67 @@ of setup at SS. The ECO moved 88 cells to a faster flavour (SS setup
 +2.7 ps), put one delay cell at that scan link and routed it in one round.
 Sign-off then read hold +8.1, +8.3 and +3.3 ps at SS, TT and FF and setup
 +2.7 ps at SS, in both modes: SIGNOFF PASS.
+
+Hold cells by what they protect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_buffers.tcl`` follows each hold cell forward through
+buffers, logic and other hold cells to the endpoints that it protects, and
+classes it by them: a flop's D, a flop's SI, an SRAM or register-file
+input, an output port, or several of these (mixed). Most cells sit on an
+input of the AND-OR gate ahead of the endpoint rather than on the endpoint
+pin (2,274 of release 1.1's 3,334).
+
+=====================  ========  ========  ========  ========  ========
+Class                  1.1 tree  1.1 grt   1.1 final 1.2 tree  1.2 grt
+=====================  ========  ========  ========  ========  ========
+flop D                 210       337       337       173       292
+flop SI                72        193       194       18        145
+SRAM input             1,635     2,787     2,787     0         293
+mixed                  6         16        16        3         8
+all                    1,923     3,333     3,334     194       738
+=====================  ========  ========  ========  ========  ========
+
+Release 1.1 is run ``release-5`` and release 1.2 run ``release-6``; the
+final column of release 1.2 is in its run record.
+
+The SRAM inputs follow from the ways' lead. Every way input needs 50 ps of
+hold in the kit's view plus 8 ps of uncertainty, against 35.6 to 38.0 ps of
+clock to QN and at least 46 ps of data at FF, so a way pin holds without a
+cell unless its clock comes more than about 24 ps after its launching flop.
+Global route asks 23 ps more (8 ps margin and 15 ps for the step to
+extraction). On the global-routed database of release 1.2, with every hold
+cell set to zero delay, 361 of the 2,528 timed SRAM and register-file
+input pins are short of that at FF (352 way write-data pins, 9
+register-file addresses), 1 at TT and none at SS, and the repair put 298
+cells in front of them, one cell often serving the same pin of both ways.
+The ways' clock now comes 17 ps before its launching flops at FF without
+derates (median over the way pins), where in release 1.1 it came 20 ps
+after them.
+
+The flop classes did not fall as far. Of the 366 flop D endpoints behind
+hold cells after the tree (trial ``tree-H``), 252 are paths from input
+ports. Their minimum input delay of 0 counts from the register nearest
+the mean arrival, and the balance brings most registers up to the latest
+groups, a few ps after that mean, so a port path into them needs more than
+its input buffer to hold, and global route adds 10 ps more on these paths.
+The SI links gain cells at global route (18 after the tree, 145 after
+global route) where the chain order, taken at FF on placement estimates,
+meets the derate on the unshared parts of the two clock paths (review row
+16). Aiming the port registers' groups at the mean rather than the latest
+group would spare most of the port cells without widening the skew, since
+the mean lies inside the range; it was not tried for release 1.2.
+
+The step from global route to extraction (see Hold) is larger at the ways
+now that they lead. In the closing run of release 1.2 (run ``release-6``),
+415 way write-data pins that global route had left above its margin missed
+hold at FF on extraction, by up to 15.8 ps. The data to them came 37 ps
+faster on extraction than in the global-route estimate, as for every
+class, but the ways' clocks, on their own mouth drivers and wide-rule
+trunks, gained only 15 ps against their launching flops, where the
+registers' clocks gained about 35 ps. The routed ECO mends them with a
+delay cell each, which takes fewer cells than a margin at global route
+that covered the step at every way pin (about 40 ps rather than 15).
 
 Extraction correlation
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -36,6 +36,14 @@ groute-5          a841575  grt    -49.3     -68.5     +8.0   0         n/m     n
 corr-1            a841575  route  -39.4     -298.6    -9.4   0         0       n/m     n/m
 eco-1             a841575  eco    +7.6      0.0       +4.0   0         0       n/m     n/m
 release-5         a841575  final  +2.7      0.0       +3.3   0         0       70,192  n/m
+tree-A            a841575  cts    n/m       n/m       n/m    n/m       n/m     n/m     n/m
+tree-C            a841575  cts    +0.5      0.0       +0.1   n/m       n/m     n/m     n/m
+tree-C (groute)   a841575  grt    -3.3      -3.3      +8.0   0         n/m     n/m     n/m
+tree-F            a841575  cts    n/m       n/m       n/m    n/m       n/m     n/m     n/m
+tree-G            a841575  cts    +1.1      0.0       +0.0   n/m       n/m     n/m     n/m
+tree-G (groute)   a841575  grt    -67.9     -3,162.3  -7.3   1         n/m     n/m     n/m
+tree-H            a841575  cts    +1.1      0.0       +0.2   n/m       n/m     n/m     n/m
+tree-H (groute)   a841575  grt    -46.6     -2,241.9  -8.8   0         n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -93,3 +101,13 @@ setup +10.3 ps, hold +4.0 ps).
 release-5 is one ``make signoff`` from a clean clone of bb970a3
 (``release-5.rst``), with sign-off's own figures: SIGNOFF PASS, hold the
 worst of SS, TT and FF (+3.3 ps at FF); it is release 1.1.
+
+The tree rows are the trials of release 1.2's clock tree on release 1.1's
+placement (``tree-A.rst``, ``tree-C.rst``, ``tree-F.rst``,
+``tree-G.rst``). tree-A and tree-F are the tree builder's flavours and
+the balance alone on a saved tree database, measured by
+``scripts/clock_groups.tcl``; the others are the tree stage after its
+repair (hold at FF) and global route before its repair (tree-G stopped
+there on one gcell of overflow, tree-H was stopped by hand once it had
+routed without overflow), except tree-C's global-route row, which is after
+the repair.

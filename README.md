@@ -8,7 +8,15 @@ The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 t
 
 ## Status
 
-The block is signed off. Release 1.1 is commit bb970a3, whose `make signoff` from a clean clone (run `release-5`, `runs/release-5.rst`, release record `runs/release-1.1.rst`) ended SIGNOFF PASS with all 28 checks passing and `signoff/pending` empty: setup at every corner (+2.7 ps at SS), hold at SS, TT and FF in both modes (+8.1, +8.3 and +3.3 ps), DRC (258 rules), LVS, static IR drop (1.28% and 1.36% against 3%), the match of the final netlist to the RTL, equivalence with the synthesised netlist, gate-level simulation, clocks, power, coverage and mutants. `signoff run --release` on the same build passed too (SIGNOFF PASS, 29 checks, its `record` check comparing the run with `runs/signoff.csv`). Hold was closed by three changes (`doc/plan.rst`, Hold and Extraction correlation): the flow now reads each corner's extracted parasitics and then the constraints, as sign-off does, so that its hold figures equal sign-off's (run `corr-1`); global route repairs hold with 15 ps more margin at the SRAM inputs and 10 ps more on the paths from ports, whose step to extraction is largest (run `groute-4`); and the routed ECO mends what is left in routed rounds sized from each endpoint's residual (run `eco-1`). Release 1.0 (437647f, run `release-2`) was not signed off. Still open: the clock skew misses the plan's target (49.3 ps at FF against 20), so hold is met by repair rather than by the tree; and a rebuild repeats release-5 only to within one mirrored cell at the tree stage (`runs/release-5.rst`). The RTL is frozen at a841575.
+Release 1.1 (commit bb970a3, run `release-5`) is the signed-off release: its `make signoff` from a clean clone ended SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build passed too (`runs/release-1.1.rst`). Its figures fill the tables below unless a row names another run.
+
+Release 1.2 is not signed off. Its clock tree is built and balanced (`doc/plan.rst`, Tree plan to `clk_ctl`; `flow/clock_balance.tcl`), and its closing run `release-6`, a `make signoff` from a clean clone of 464275d, stopped in the routed ECO on a router error (DRT-1231) that the ECO's retry did not catch (`runs/release-6.rst`); there is no final database and no verdict. What stands, with the run that measured it:
+
+- Skew of `clk` at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF over 11,724 registers, within the plan's 35 / 25 / 20 (release 1.1: 82.0 / 57.1 / 49.3), and insertion 405.0 ps at SS against 448.7 (run `release-6`; trials in `runs/tree-*.rst`). Skew on the final database was not measured, since there is none.
+- Hold cells 194 after the tree and 738 after global route, against 1,923 and 3,333 in release 1.1; at the SRAM inputs none after the tree and 293 after global route, against 1,635 and 2,787, and against 361 pins short by the plan's derivation (`scripts/hold_buffers.tcl`, run `release-6`; `doc/plan.rst`, Hold cells by what they protect).
+- A rebuild repeats: a second build from a clean clone of 464275d (run `repeat-6`) gives DEF equal line for line at placement, scan, tree and global route, and the same stage lines but for run times (`scripts/repeat_check`). Release 1.1's mirrored cell came from `optimize_mirroring` at the end of the long tree-stage session; it now runs at the start of global route, straight after the database is read.
+
+Open in release 1.2: the clean closing run and `--release`; hold cells at flop D and SI pins (437 after global route against a target of 177), mostly on paths from input ports; 415 way write-data pins that miss hold on extraction, since the ways' clocks gain less than the registers' from global route to extraction; and 4 pins over the slew limit at SS on long scan links driven by flops. The ECO fixes for the last two and for the router error are tried in run `eco-2` (`runs/release-6.rst`).
 
 Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
 
@@ -34,7 +42,10 @@ Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst
 | hold, every corner, both modes | 0 ps | +8.1 ps at SS, +8.3 ps at TT, +3.3 ps at FF | release-5 |
 | control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 415.0 ps against 413.8 ps for `clk` at SS, 290.2 against 308.3 at TT, 219.8 against 248.5 at FF | release-5 |
 | clock-pin slew | 60 ps at TT | 38.4 ps | release-5 |
-| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | 49.3 ps at FF, 57.1 at TT, 82.0 at SS at the tree stage: missed (`doc/plan.rst`, Skew) | release-5 |
+| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | release 1.2 tree stage: 18.0 ps at FF, 19.3 at TT, 32.6 at SS, met; release 1.1: 49.3, 57.1, 82.0 (`doc/plan.rst`, Skew) | release-6 (tree), release-5 |
+| insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 405.0 ps at the tree stage (`clk_ctl` balanced to it at FF) | release-6 (tree) |
+| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | after global route: flop D and SI 437, missed; SRAM inputs 293 against 361 pins short by the plan's derivation | release-6 (global route) |
+| rebuild repeats | DEF equal line for line from placement to global route | equal at placement, scan, tree and global route | release-6, repeat-6 |
 | port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 35.6 ps of the mean (55.6 allowed) | release-5 |
 | modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +2.09 ns | release-5 |
 | full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-5 |
@@ -62,6 +73,12 @@ Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst
 | corr-1 | aa39cdb | the flow's timing against sign-off's on groute-4's routed database | equal on all 19,978 endpoint-corner pairs once each corner's parasitics and then the constraints are read (`runs/corr-1.rst`) |
 | eco-1 | aa39cdb | routed ECO in rounds on groute-4's routed database | 106 faster flavours, 3 delay cells, one round; sign-off's `slack` alone passes (`runs/eco-1.rst`) |
 | release-5 | bb970a3 | one `make signoff` from a clean clone | SIGNOFF PASS, 28 checks; release 1.1 (`runs/release-5.rst`, `runs/release-1.1.rst`) |
+| tree-A, tree-B | trial | the tree builder's LVT and SLVT trees on release 1.1's placement | insertion 388.0 and 355.9 ps at SS against 448.7 in RVT; LVT kept (`runs/tree-A.rst`) |
+| tree-C | trial | attempt 1: latency balance by a least-squares fit; global route | skew 44.4 / 28.2 / 29.1 ps; 985 hold cells after global route (`runs/tree-C.rst`) |
+| tree-E, tree-F | trial | attempt 2: split wide leaves; pads that never overshoot the aim | skew 31.4 / 19.1 / 17.3 ps on placement estimates (`runs/tree-F.rst`) |
+| tree-G, tree-H | trial | attempt 3: the ways' drivers and the `clk_ctl` balance corner | two levels up and `clk_ctl` at FF: no SRAM hold cell after the tree (`runs/tree-G.rst`) |
+| release-6 | 464275d | closing `make signoff` of release 1.2 from a clean clone | stopped in the routed ECO on DRT-1231; tree and global-route figures above (`runs/release-6.rst`) |
+| repeat-6 | 464275d | second build from a clean clone, placement to global route | DEF equal to release-6's at every stage (`runs/release-6.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
@@ -69,11 +86,14 @@ Every run that decided something has a record in `runs/` and a row in `runs/inde
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, as `.ci/run` calls them, in about 20 minutes: sign-off's lock, design, bench, coverage and mutant checks; the flow through placement and scan; sign-off's early constraint check on the placed database; the floorplan, SLVT, four-state, GDS-layer and scan-shift checks, each also on a spoiled input, which must fail |
+| `make ci` | the landing checks, as `.ci/run` calls them, in about 20 minutes: sign-off's lock, design, bench, coverage and mutant checks; the flow through placement and scan; sign-off's early constraint check on the placed database; the floorplan, SLVT, four-state, GDS-layer and scan-shift checks, and the rebuild comparison, each also on a spoiled input, which must fail |
 | `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees with the chains ordered again, global route with hold repair, detailed route, the routed ECO, fill and GDS), `signoff run --record` with every check, and the own checks on the final database. It takes about three hours on 15 cores; the summary is in `build/signoff/summary.txt` |
 | `make views` | the hand-off views in `build/views/` from the final database: GDS, LEF abstract, Liberty of each corner, SPEF, netlist and the stand-alone SDC of each mode, each read back by `scripts/check_views`, which fails on a spoiled view |
 | `make finish` | the build to GDS alone, each stage rerun only when the content of its inputs changed |
 | `make model` | the two Murphi models with rumur (outside CI) |
+| `scripts/repeat_check A B` | compares the stage databases of two build folders as DEF, line by line, from placement to global route |
+| `scripts/clock_report FOLDER` | insertion delays of each clock's registers, the ways and the register files, and the worst crossing slacks, one corner a session, on a final database with its SPEF |
+| `scripts/clock_groups.tcl`, `scripts/hold_buffers.tcl`, `scripts/clock_picture.tcl` | clock arrivals by gate, leaf and depth; hold cells by the endpoint they protect; a picture of the clock tree. `make signoff` runs them on the tree stage and the final database (`build/signoff/figure_*.log`) |
 
 The test command is `make ci`. It needs the machine's EDA tools on the path: `signoff` (the sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's `rumur` package. `build/` holds every result and is rebuilt from the committed files.
 
