@@ -242,6 +242,19 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
         if {$swaps == 0} break
     }
 
+    # Nets still over the slew limit, such as a scan flop's QN on a long
+    # link between clusters (no register changes flavour), get a buffer
+    # beside their driver in the first routed round
+    set slew_nets {}
+    foreach pin_name $slew_pins {
+        lassign [split_pin $pin_name] inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm $term_name] getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        dict set slew_nets [$net getName] $net
+    }
+
     # Hold: cells of the short paths move to a slower flavour. A round whose
     # swaps cost setup at SS is undone, and the swaps stop there. The round
     # counts the path cells that cannot move: registers, clock gates,
@@ -294,7 +307,7 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
     set changed 0
     for {set round 1} {$round <= $max_rounds} {incr round} {
         set endpoints [hold_endpoints $hold_margin]
-        if {[dict size $endpoints] == 0} break
+        if {[dict size $endpoints] == 0 && [dict size $slew_nets] == 0} break
         set before {}
         foreach inst [$block getInsts] {
             dict set before [$inst getName] 1
@@ -331,6 +344,30 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
             dict incr classes $class
             lappend plan $pin $count
         }
+        set slew_buffers 0
+        dict for {name net} $slew_nets {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set loads {}
+            set first ""
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+                if {$first eq ""} { set first $iterm }
+            }
+            if {![llength $loads]} continue
+            set box [[$driver getInst] getBBox]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            dict set touched $name 1
+            insert_buffer -net $name -load_pins $loads -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+                -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+            dict set touched [[$first getNet] getName] 1
+            incr slew_buffers
+            incr round_cells
+        }
+        if {$slew_buffers} { puts "eco: round $round, $slew_buffers buffers on nets over the slew limit" }
+        set slew_nets {}
         foreach {pin count} $plan {
             set iterm [sta::sta_to_db_pin $pin]
             set inst [$iterm getInst]
@@ -356,7 +393,7 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
         }
         set by_class {}
         foreach class [lsort [dict keys $classes]] { lappend by_class "$class [dict get $classes $class]" }
-        puts "eco: round $round, $round_cells delay cells at [dict size $endpoints] hold endpoints ([join $by_class {, }]), $no_room with too little setup"
+        puts "eco: round $round, [expr {$round_cells - $slew_buffers}] delay cells at [dict size $endpoints] hold endpoints ([join $by_class {, }]), $no_room with too little setup"
         if {$round_cells == 0} {
             foreach inst [$block getInsts] {
                 if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
@@ -418,13 +455,21 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
         for {set attempt 1} {$attempt <= 3} {incr attempt} {
             if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
             puts "eco: round $round, detailed route attempt $attempt stopped: $message"
-            if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> bad_pin]} { error $message }
-            set bad_inst [$block findInst [string range $bad_pin 0 [expr {[string last / $bad_pin] - 1}]]]
-            if {$bad_inst eq "NULL"} { error $message }
-            foreach iterm [$bad_inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
+            # The error carries only its code; the pin is named in the log
+            set bad_pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+            if {![llength $bad_pins] && [file exists $reports/7_eco.log]} {
+                set bad_pins [regexp -all -inline {Pin (\S+) does not have access point} [read_file $reports/7_eco.log]]
+            }
+            if {$attempt == 3 || ![llength $bad_pins]} { error $message }
+            foreach {match bad_pin} $bad_pins {
+                set bad_inst [$block findInst [string range $bad_pin 0 [expr {[string last / $bad_pin] - 1}]]]
+                if {$bad_inst eq "NULL"} { error "$message: no instance for $bad_pin" }
+                puts "eco: round $round, wires of [$bad_inst getName] routed again"
+                foreach iterm [$bad_inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
                 }
             }
         }

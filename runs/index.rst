@@ -44,6 +44,8 @@ tree-G            a841575  cts    +1.1      0.0       +0.0   n/m       n/m     n
 tree-G (groute)   a841575  grt    -67.9     -3,162.3  -7.3   1         n/m     n/m     n/m
 tree-H            a841575  cts    +1.1      0.0       +0.2   n/m       n/m     n/m     n/m
 tree-H (groute)   a841575  grt    -46.6     -2,241.9  -8.8   0         n/m     n/m     n/m
+release-6         a841575  eco    +5.7      0.0       -15.8  0         0       n/m     n/m
+eco-2             a841575  eco    n/m       n/m       n/m    n/m       n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -111,3 +113,9 @@ repair (hold at FF) and global route before its repair (tree-G stopped
 there on one gcell of overflow, tree-H was stopped by hand once it had
 routed without overflow), except tree-C's global-route row, which is after
 the repair.
+
+release-6 is the closing ``make signoff`` of release 1.2 from a clean clone
+of 464275d (``release-6.rst``), whose row gives the routed database on
+extraction before the ECO (hold at FF); it stopped in the ECO. eco-2 is
+the changed ECO on a copy of its routed database, stopped by hand while
+routing its second attempt (same record).

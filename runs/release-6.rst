@@ -140,3 +140,31 @@ the Makefile pins) gave the same stage lines but for the run times, and
 
 The tree trials' databases (``tree-C`` for placement and scan, ``tree-H``
 for the tree) are equal to release-6's too.
+
+eco-2: the ECO fixes on this run's routed database
+--------------------------------------------------
+
+The ECO stage alone, with the changed ``flow/eco.tcl``, on a copy of this
+run's stages up to detailed routing (run ``eco-2``, from 00:12 UTC, 12
+threads). It found the same extraction figures and put a ``BUFx4`` (LVT)
+beside the driver of the two nets with pins over the slew limit, and the
+same 416 delay cells::
+
+    eco: round 1, 2 buffers on nets over the slew limit
+    eco: round 1, 418 delay cells at 416 hold endpoints (port 1, sram 415), 0 with too little setup
+    eco: round 1, 4467 nets to route again
+
+(The count of delay cells in that line included the two slew buffers; the
+line now leaves them out.) The router then met the same
+pin without an access point, and the retry now found it in the log::
+
+    [ERROR DRT-1231] Pin replay_slot\[110\]$_DFFE_PP_/SI does not have access point
+    eco: round 1, detailed route attempt 1 stopped: DRT-1231
+    eco: round 1, wires of replay_slot\[110\]$_DFFE_PP_ routed again
+
+The second attempt was still routing at 00:45 UTC, when the session's
+work had to land, so whether it routes clean, whether the two buffers
+bring the four pins under the slew limit, and what extraction then reads,
+are not known. If the pin has no access point because a new cell beside
+it covers it, wiping wires will not give it one, and the retry will stop
+at the third attempt; moving that cell would be the next fix.
