@@ -702,9 +702,10 @@ at SS, where every delay is longer.
 Release 1.1's tree gave 82.0 ps at SS, 57.1 ps at TT and 49.3 ps at FF over
 11,724 registers (run ``release-5``), for the causes in the table above.
 The balanced tree meets the three targets at the tree stage on placement
-estimates (31.4, 19.1 and 17.3 ps, trial ``tree-F``). The figures of
-release 1.2 at the tree stage and on the final database with extracted
-parasitics are in its run record.
+estimates (31.4, 19.1 and 17.3 ps, trial ``tree-F``), and so does the
+tree stage of release 1.2's closing run (32.6, 19.3 and 18.0 ps, run
+``release-6``). That run stopped in the routed ECO, so the skew on a final
+database with extracted parasitics has not been measured.
 
 The insertion delay follows from the same structure. A register sits 13 to
 15 cells from the port: the root buffer, the builder's levels of LVT
@@ -798,8 +799,8 @@ mixed                  6         16        16        3         8
 all                    1,923     3,333     3,334     194       738
 =====================  ========  ========  ========  ========  ========
 
-Release 1.1 is run ``release-5`` and release 1.2 run ``release-6``; the
-final column of release 1.2 is in its run record.
+Release 1.1 is run ``release-5`` and release 1.2 run ``release-6``, which
+stopped in the routed ECO, so release 1.2 has no final column yet.
 
 The SRAM inputs follow from the ways' lead. Every way input needs 50 ps of
 hold in the kit's view plus 8 ps of uncertainty, against 35.6 to 38.0 ps of
