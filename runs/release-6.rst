@@ -162,7 +162,7 @@ pin without an access point, and the retry now found it in the log::
     eco: round 1, detailed route attempt 1 stopped: DRT-1231
     eco: round 1, wires of replay_slot\[110\]$_DFFE_PP_ routed again
 
-The second attempt was still routing at 00:45 UTC, when the session's
+The second attempt was in its first optimization iteration at 01:01 UTC, when the session's
 work had to land, so whether it routes clean, whether the two buffers
 bring the four pins under the slew limit, and what extraction then reads,
 are not known. If the pin has no access point because a new cell beside
