@@ -131,8 +131,11 @@ if {$overflow > 0} {
     error "route: global route overflows at $overflow gcells, see 7_congestion.rpt"
 }
 
-# Repair on global-route parasitics, with the changed nets routed again
-repair_design -slew_margin 10 -cap_margin 10
+# Repair on global-route parasitics, with the changed nets routed again.
+# Slew reads up to 15% higher on extraction than here on long scan links
+# (run release-6: 330 ps at the SS limit of 320 on nets that this repair
+# left at 288 ps or less), so slew keeps a margin of 20%.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
@@ -153,8 +156,14 @@ set hold_margin 8
 # the SRAM inputs and the paths from ports (plan, Hold). Their capture
 # clock pins take a larger hold uncertainty for the repair alone. It costs
 # setup at SS on the SRAM address and report input paths, which the routed
-# ECO's flavour swaps win back (runs groute-4 and eco-1).
-set class_extra {sram 15.0 port 10.0}
+# ECO's flavour swaps win back (runs groute-4 and eco-1). With the ways on
+# their own mouth buffers (release 1.2's tree), the SRAM pins lost up to
+# 43.9 ps of hold at FF from here to extraction (run release-6: 10th
+# percentile 38.6, mean 22.7; their clocks gained 14.6 ps where the
+# registers' gained about 34), so the SRAM class takes 40 ps more: 48 ps
+# of margin here leaves 4 ps after the worst step, above the routed ECO's
+# margin of 3.
+set class_extra {sram 40.0 port 10.0}
 set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 set hold_before [llength [get_cells -quiet hold*]]
