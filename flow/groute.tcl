@@ -156,18 +156,33 @@ set hold_margin 8
 # the SRAM inputs and the paths from ports (plan, Hold). Their capture
 # clock pins take a larger hold uncertainty for the repair alone. It costs
 # setup at SS on the SRAM address and report input paths, which the routed
-# ECO's flavour swaps win back (runs groute-4 and eco-1). With the ways on
-# their own mouth buffers (release 1.2's tree), the SRAM pins lost up to
-# 43.9 ps of hold at FF from here to extraction (run release-6: 10th
-# percentile 38.6, mean 22.7; their clocks gained 14.6 ps where the
-# registers' gained about 34), so the SRAM class takes 40 ps more: 48 ps
-# of margin here leaves 4 ps after the worst step, above the routed ECO's
-# margin of 3.
-set class_extra {sram 40.0 port 10.0}
+# ECO's flavour swaps win back (runs groute-4 and eco-1). The ways of
+# banks 6 and 7, in the sparse region at the east end, lose more: in run
+# release-6 their pins lost 35 to 44 ps of hold at FF from here to
+# extraction, since their clocks came only 3.5 to 6.3 ps earlier on
+# extraction while their launching flops' came about 35 ps earlier; the
+# ways of banks 0 to 4 lost at most 20.1 ps (their clocks came 19 to 26 ps
+# earlier) and the register files at most 13.2. So those two banks' ways
+# take 40 ps more: 48 ps of margin here leaves 4 ps after the worst step,
+# above the routed ECO's margin of 3.
+set class_extra {sram 15.0 sram_east 40.0 port 10.0}
+set east_ways {^u_table\.g_bank\[[67]\]\.u_bank\.u_way}
 set hold_cells [get_lib_cells {*/HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 unset_dont_use $hold_cells
 set hold_before [llength [get_cells -quiet hold*]]
-set extra_pins [class_clock_pins [dict keys $class_extra] $corners 60.0]
+set extra_pins [class_clock_pins {sram port} $corners 60.0]
+if {[dict exists $extra_pins sram]} {
+    dict for {name pin} [dict get $extra_pins sram] {
+        if {[regexp $east_ways $name]} {
+            dict set extra_pins sram_east $name $pin
+            dict unset extra_pins sram $name
+        }
+    }
+}
+foreach class [dict keys $extra_pins] {
+    if {[dict size [dict get $extra_pins $class]] == 0} { dict unset extra_pins $class }
+}
+if {![dict exists $extra_pins sram_east]} { error "route: no clock pin of the ways of banks 6 and 7 is within 60 ps of hold" }
 set extra_set [class_uncertainty $extra_pins $class_extra 8.0]
 repair_timing -hold -hold_margin $hold_margin -max_utilization 70
 class_uncertainty_unset $extra_set
