@@ -721,8 +721,10 @@ Hold
 ~~~~
 
 Hold is repaired twice. Global route repairs it on its own parasitics with
-8 ps of margin at SS, TT and FF, 15 ps more at the SRAM inputs and 10 ps
-more on the paths from ports, with the HB delay cells freed for it alone;
+8 ps of margin at SS, TT and FF, 15 ps more at the SRAM inputs (40 ps
+more at the ways of banks 6 and 7, see Hold cells by what they protect)
+and 10 ps more on the paths from ports, with the HB delay cells freed for
+it alone;
 detailed routing starts only with hold above -5 ps. The routed ECO
 (``flow/eco.tcl``) then mends what extraction shows, to a margin of 3 ps at
 every corner: first by slower flavours on the short paths where setup
@@ -830,15 +832,34 @@ group would spare most of the port cells without widening the skew, since
 the mean lies inside the range; it was not tried for release 1.2.
 
 The step from global route to extraction (see Hold) is larger at the ways
-now that they lead. In the closing run of release 1.2 (run ``release-6``),
-415 way write-data pins that global route had left above its margin missed
-hold at FF on extraction, by up to 15.8 ps. The data to them came 37 ps
-faster on extraction than in the global-route estimate, as for every
-class, but the ways' clocks, on their own mouth drivers and wide-rule
-trunks, gained only 15 ps against their launching flops, where the
-registers' clocks gained about 35 ps. The routed ECO mends them with a
-delay cell each, which takes fewer cells than a margin at global route
-that covered the step at every way pin (about 40 ps rather than 15).
+of the east end now that they lead. In the closing run of release 1.2 that
+stopped in the routed ECO (run ``release-6``), 415 way write-data pins that
+global route had left above its margin missed hold at FF on extraction, by
+up to 15.8 ps, all of them at the ways of banks 6 and 7. Pin by pin,
+over the SRAM pins within 40 ps of hold at FF in both of that run's
+endpoint dumps (global route and routed):
+
+=========================  ==============  ===================  ===================
+Ways                       Pins in window  Hold lost (ps)       Capture clock (ps)
+=========================  ==============  ===================  ===================
+banks 0 to 4               653             6.2 to 20.1          18.8 to 26.1 earlier
+banks 6 and 7              445             26.9 to 43.9         3.5 to 6.3 earlier
+register files             8               1.6 to 13.2          19.7 to 27.9 earlier
+=========================  ==============  ===================  ===================
+
+The data to every way came about 37 ps faster on extraction than in the
+global-route estimate, and so did the launching flops' clocks; the clocks
+of the ways of banks 0 to 4 came 19 to 26 ps earlier too, but those of
+banks 6 and 7 barely moved. Why the estimate of those four ways' clock
+nets is so much closer to extraction than elsewhere was not traced; they
+sit at the sparse east end, where the leaves hang on long nets (see
+Causes of skew), and the closing run's tree is the same. Global route
+therefore repairs the pins of those four ways to 48 ps (40 ps more than the common margin), which leaves 4 ps
+after the worst step, above the routed ECO's margin of 3; the other SRAM
+inputs keep 23 ps. A margin of 48 ps at every SRAM pin would have put
+1,774 pins short at FF on release-6's global route rather than the four
+ways' pins, and the routed ECO that mended the 415 pins instead rerouted
+4,390 nets around its cells and did not finish (run ``release-6``).
 
 Extraction correlation
 ~~~~~~~~~~~~~~~~~~~~~~
