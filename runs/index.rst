@@ -46,6 +46,8 @@ tree-H            a841575  cts    +1.1      0.0       +0.2   n/m       n/m     n
 tree-H (groute)   a841575  grt    -46.6     -2,241.9  -8.8   0         n/m     n/m     n/m
 release-6         a841575  eco    +5.7      0.0       -15.8  0         0       n/m     n/m
 eco-2             a841575  eco    n/m       n/m       n/m    n/m       n/m     n/m     n/m
+release-7         a841575  final  +12.7     0.0       +5.8   0         1       n/m     n/m
+gr-7              a841575  final  +12.7     0.0       +5.8   0         n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -119,3 +121,7 @@ of 464275d (``release-6.rst``), whose row gives the routed database on
 extraction before the ECO (hold at FF); it stopped in the ECO. eco-2 is
 the changed ECO on a copy of its routed database, stopped by hand while
 routing its second attempt (same record).
+release-7 is the closing ``make signoff`` of 23b42c1 (``release-7.rst``):
+SIGNOFF FAIL on one M5 spacing marker left by the routed ECO; its DRC
+column is sign-off's ``routing`` count. gr-7 is the second build of the
+same commit, whose stage lines and stage databases repeat release-7's.

@@ -16,6 +16,8 @@ Release 1.2 is not signed off. Its clock tree is built and balanced (`doc/plan.r
 - Hold cells 194 after the tree and 738 after global route, against 1,923 and 3,333 in release 1.1; at the SRAM inputs none after the tree and 293 after global route, against 1,635 and 2,787, and against 361 pins short by the plan's derivation (`scripts/hold_buffers.tcl`, run `release-6`; `doc/plan.rst`, Hold cells by what they protect).
 - A rebuild repeats: a second build from a clean clone of 464275d (run `repeat-6`) gives DEF equal line for line at placement, scan, tree and global route, and the same stage lines but for run times (`scripts/repeat_check`). Release 1.1's mirrored cell came from `optimize_mirroring` at the end of the long tree-stage session; it now runs at the start of global route, straight after the database is read.
 
+A second closing run, `release-7` at 23b42c1, ended SIGNOFF FAIL on routing alone: 27 checks passed, slack included (setup +9.1 ps at SS with outputs, hold +10.2 / +7.1 / +5.8 ps at SS / TT / FF), and one M5 spacing marker, a chip-enable net beside an SRAM clock net, came out of the routed ECO, whose router ended at 895 markers of its own, nearly all on clock nets (`runs/release-7.rst`). The margin at the east ways left only two port endpoints for the ECO. On that final database the `clk` spread is 48.5 / 28.5 / 23.8 ps at SS / TT / FF, over the plan's target; hold cells 1,214 (flop D and SI 426, SRAM inputs 777); power 144.6 mW at TT, over release 1.1's 143.7. A second build (`gr-7`) repeated every stage line and the stage databases to the line.
+
 Open in release 1.2: the clean closing run and `--release`; hold cells at flop D and SI pins (437 after global route against a target of 177), mostly on paths from input ports; 415 way write-data pins that miss hold on extraction, since the ways' clocks gain less than the registers' from global route to extraction; and 4 pins over the slew limit at SS on long scan links driven by flops. `flow/eco.tcl` now takes the pin of DRT-1231 from the stage's log and buffers nets still over the slew limit; run `eco-2` on release-6's routed database caught the error and routed again, but was still routing at the landing, so both fixes are unproven (`runs/release-6.rst`).
 
 Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
@@ -80,6 +82,8 @@ Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst
 | release-6 | 464275d | closing `make signoff` of release 1.2 from a clean clone | stopped in the routed ECO on DRT-1231; tree and global-route figures above (`runs/release-6.rst`) |
 | repeat-6 | 464275d | second build from a clean clone, placement to global route | DEF equal to release-6's at every stage (`runs/release-6.rst`) |
 | eco-2 | working copy of ce93e7f with the changed ECO | the ECO alone on a copy of release-6's routed database | DRT-1231 caught and retried; second attempt unfinished at the landing (`runs/release-6.rst`) |
+| release-7 | 23b42c1 | second closing `make signoff` of release 1.2, 40 ps more hold margin at the ways of banks 6 and 7 | SIGNOFF FAIL on one M5 spacing marker from the routed ECO; 27 checks pass (`runs/release-7.rst`) |
+| gr-7 | 23b42c1 | second build of the same commit to the ECO | stage lines and DEF equal to release-7's (`runs/release-7.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
