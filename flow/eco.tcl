@@ -65,6 +65,54 @@ proc read_file {path} {
     return $text
 }
 
+# Router markers in a detailed route's report. A missing report means no
+# marker: the router writes it only when markers are left.
+proc marker_count {path} {
+    if {![file exists $path]} { return 0 }
+    return [regexp -all -line {^violation type} [read_file $path]]
+}
+# Signal nets named by the markers of a report (a source is written as
+# net:NAME or as NAME); clock, power and ground nets are left out
+proc marker_signal_nets {path} {
+    set nets {}
+    if {![file exists $path]} { return {} }
+    foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read_file $path]] {
+        foreach source $sources {
+            regsub {^net:} $source {} name
+            set net [$::block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+# Detailed route of an ECO round. DRT-1231 names a pin without an access
+# point; the signal wires of its instance are destroyed and the router runs
+# again, three attempts at most.
+proc eco_detailed_route {round drc_report} {
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} return
+        puts "eco: round $round, detailed route attempt $attempt stopped: $message"
+        # The error carries only its code; the pin is named in the log
+        set bad_pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+        if {![llength $bad_pins] && [file exists $::reports/7_eco.log]} {
+            set bad_pins [regexp -all -inline {Pin (\S+) does not have access point} [read_file $::reports/7_eco.log]]
+        }
+        if {$attempt == 3 || ![llength $bad_pins]} { error $message }
+        foreach {match bad_pin} $bad_pins {
+            set bad_inst [$::block findInst [string range $bad_pin 0 [expr {[string last / $bad_pin] - 1}]]]
+            if {$bad_inst eq "NULL"} { error "$message: no instance for $bad_pin" }
+            puts "eco: round $round, signal wires of [$bad_inst getName] routed again"
+            foreach iterm [$bad_inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+            }
+        }
+    }
+}
+
 # Instances on the paths that fail setup at SS, one path per endpoint
 proc failing_path_cells {} {
     set path $::reports/7_eco_setup_paths.txt
@@ -449,35 +497,31 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
         puts "eco: round $round, [dict size $touched] nets to route again"
         global_route -end_incremental -congestion_report_file $reports/7_eco_congestion_$round.rpt
         global_connect
-        # DRT-1231 names a pin without an access point. The wires of its
-        # instance go too, and the router runs again, up to three times.
+        # DRT-1231 names a pin without an access point. The signal wires of
+        # its instance go too, and the router runs again, up to three times.
+        # Clock nets keep their wires here as well: in run release-7 the
+        # retry destroyed a leaf clock net's wire, and the router ended with
+        # 895 markers, nearly all on clock nets, where the main route had 0.
         set drc_report $reports/7_eco_drc_$round.rpt
-        for {set attempt 1} {$attempt <= 3} {incr attempt} {
-            if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]} break
-            puts "eco: round $round, detailed route attempt $attempt stopped: $message"
-            # The error carries only its code; the pin is named in the log
-            set bad_pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-            if {![llength $bad_pins] && [file exists $reports/7_eco.log]} {
-                set bad_pins [regexp -all -inline {Pin (\S+) does not have access point} [read_file $reports/7_eco.log]]
+        eco_detailed_route $round $drc_report
+        # Markers left: the signal nets that they name lose their wires and
+        # are routed again, twice at most. Clock, power and ground wires stay.
+        set violations [marker_count $drc_report]
+        for {set pass 1} {$pass <= 2 && $violations > 0} {incr pass} {
+            set marked [marker_signal_nets $drc_report]
+            puts "eco: round $round, $violations router markers, [llength $marked] signal nets in them routed again (pass $pass)"
+            if {![llength $marked]} break
+            foreach net $marked {
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
             }
-            if {$attempt == 3 || ![llength $bad_pins]} { error $message }
-            foreach {match bad_pin} $bad_pins {
-                set bad_inst [$block findInst [string range $bad_pin 0 [expr {[string last / $bad_pin] - 1}]]]
-                if {$bad_inst eq "NULL"} { error "$message: no instance for $bad_pin" }
-                puts "eco: round $round, wires of [$bad_inst getName] routed again"
-                foreach iterm [$bad_inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                    }
-                }
-            }
-        }
-        set violations 0
-        if {[file exists $drc_report]} {
-            set violations [regexp -all -line {^violation type} [read_file $drc_report]]
+            file rename -force $drc_report $reports/7_eco_drc_${round}_before_pass_$pass.rpt
+            eco_detailed_route $round $drc_report
+            set violations [marker_count $drc_report]
         }
         puts "eco: round $round, $violations DRC violations after the ECO route"
+        if {$violations > 0} {
+            puts "eco: WARNING round $round left $violations router markers, see [file tail $drc_report]; sign-off's routing check will judge them"
+        }
         write_db $::env(ECO_ODB)
         extract $::env(ECO_ODB) $reports/7_eco_$round.spef
         slack_figures "eco: round $round" $corners
