@@ -503,6 +503,21 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
         # retry destroyed a leaf clock net's wire, and the router ended with
         # 895 markers, nearly all on clock nets, where the main route had 0.
         set drc_report $reports/7_eco_drc_$round.rpt
+        # Clock nets lose their non-default rules while the ECO routes. Read
+        # back from the database, their pin stubs on M1 and M2 break the tree
+        # builder's double spacing to the rails and to the pads' pins
+        # (run release-8: 1,563 markers at the first iteration, 0 at the end
+        # of the main route), and the router rips up clock wires to mend
+        # them. The rerouted signal nets keep the LEF's spacing to the clock
+        # wires, which is what sign-off checks. The rules are set back after.
+        set clock_rules {}
+        foreach net [$block getNets] {
+            set rule [$net getNonDefaultRule]
+            if {$rule eq "NULL"} continue
+            lappend clock_rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+        puts "eco: round $round, [expr {[llength $clock_rules] / 2}] nets routed without their non-default rules"
         eco_detailed_route $round $drc_report
         # Markers left: the signal nets that they name lose their wires and
         # are routed again, twice at most. Clock, power and ground wires stay.
@@ -518,6 +533,7 @@ if {[slack SS max] >= 0.0 && [hold_worst] >= $hold_margin && [llength $slew_pins
             eco_detailed_route $round $drc_report
             set violations [marker_count $drc_report]
         }
+        foreach {net rule} $clock_rules { $net setNonDefaultRule $rule }
         puts "eco: round $round, $violations DRC violations after the ECO route"
         if {$violations > 0} {
             puts "eco: WARNING round $round left $violations router markers, see [file tail $drc_report]; sign-off's routing check will judge them"
