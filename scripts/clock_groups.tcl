@@ -11,7 +11,7 @@
 # Environment: CHECK_ODB, and SPEF for extracted parasitics (each corner
 # reads it), else placement estimates with the clock wires on M5 as the tree
 # stage sets them. Optional GROUP_DETAIL = N prints the N earliest and latest
-# leaves.
+# leaves, and GROUP_DUMP = FILE writes each register's gate, leaf and arrivals.
 #
 # Usage: CHECK_ODB=build/flow/6_cts.odb openroad -no_init -no_splash -exit scripts/clock_groups.tcl
 
@@ -132,6 +132,8 @@ proc add {group key values} {
     dict set table $key [list [expr {$n + 1}] [lmap s $sum v $values { expr {$s + $v} }] \
         [lmap l $low v $values { expr {min($l, $v)} }] [lmap h $high v $values { expr {max($h, $v)} }]]
 }
+# Optional GROUP_DUMP: one line a register (name, clock gate, leaf, SS TT FF arrival in ps)
+if {[info exists ::env(GROUP_DUMP)] && $::env(GROUP_DUMP) ne ""} { set dump [open $::env(GROUP_DUMP) w] }
 set gates {}
 set leaves {}
 set depths {}
@@ -151,7 +153,15 @@ foreach entry $registers {
         dict set leaf_place $leaf [format "%.0f,%.0f" [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
     }
     add depths [llength $path] $values
+    if {[info exists dump]} {
+        set gate_inst "(none)"
+        foreach cell $path {
+            if {[string match ICG* [[$cell getMaster] getName]]} { set gate_inst [$cell getName]; break }
+        }
+        puts $dump [format "%s %s %s %.1f %.1f %.1f" [$inst getName] $gate_inst $leaf {*}$values]
+    }
 }
+if {[info exists dump]} { close $dump }
 proc show {label table {limit 0}} {
     set rows {}
     dict for {key record} $table {
