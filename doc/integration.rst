@@ -9,16 +9,14 @@ test the block. What is seen at the ports is specified in *Interface of the
 drop-copy reconciliation engine*, and how the block is built in *Drop-copy
 reconciliation engine*.
 
-Every figure names the run that made it. The views of release 1.1 come
-from run ``release-5``, the signed-off build from a clean clone of commit
-bb970a3 (release record ``runs/release-1.1.rst``). Figures that name run
-``release-2`` (commit 437647f, release 1.0) were not measured again on
-release-5: that run has the same RTL, floorplan, grid, placement and clock
-tree, and differs from global route on (hold cells and the routed ECO).
-Release 1.2, whose clock tree is rebuilt (*Drop-copy reconciliation
-engine*, Tree plan), is not signed off yet, and its views are not released:
-every figure on this page is still release 1.1's or an older run's, as
-named.
+Every figure names the run that made it. The views and figures of
+release 1.2 come from run ``release-8``, a ``make signoff`` from a clean
+clone. Its stages up to detailed route were built at commit 3ce7f80 and the
+routed ECO onward at commit e5299b4, and every stage before the ECO had the
+same inputs at both commits. Release 1.2 keeps the die, pins, grid, ports
+and RTL (a841575) of release 1.1. Its clock tree is rebuilt (*Drop-copy
+reconciliation engine*, Tree plan), so the clock and crossing figures of
+release 1.1 and earlier no longer hold, and none of them is used here.
 
 Outline
 -------
@@ -41,8 +39,8 @@ Signal pins
 -----------
 
 Signal pins stand on two edges only. Coordinates are pin centres in um from
-the lower left corner of the die (run ``release-2``, read from the final
-database).
+the lower left corner of the die (run ``release-8``, read from the abstract,
+whose pins match the final database).
 
 =====  =====  ================  ========  =====  =========================
 Edge   Layer  Pin (w x h, um)   Pitch     Pins   Span (centres)
@@ -126,18 +124,20 @@ stripes and the rails), and nothing of the chip grid or of the drop along
 the M7 pins themselves. The chip must keep its own drop to every point of
 the M7 pins within what the block's figure leaves of the 21 mV.
 
-==============================  ===============  ===============  =========
-Figure                          ``VDD``          ``VSS``          Run
-==============================  ===============  ===============  =========
-limit                           21 mV (3%)       21 mV (3%)
-block, sign-off ``ir``          8.94 mV (1.28%)  9.55 mV (1.36%)  release-5
-left for the chip to the pins   12.06 mV (1.72%) 11.45 mV (1.64%) release-5
-==============================  ===============  ===============  =========
+==============================  ================  ================  =========
+Figure                          ``VDD``           ``VSS``           Run
+==============================  ================  ================  =========
+limit                           21 mV (3%)        21 mV (3%)
+block, sign-off ``ir``          15.24 mV (2.18%)  11.45 mV (1.64%)  release-8
+left for the chip to the pins   5.76 mV (0.82%)   9.55 mV (1.36%)   release-8
+==============================  ================  ================  =========
 
-The block drew 143.7 mW at TT on the workload (run ``release-5``), about 205 mA a rail. The
-worst nodes are clock buffers at the row ends beside the register files
-(x = 251 um). The macro power rests on the kit's typical-only SRAM views
-and is an estimate.
+The block drew 144.6 mW at TT on the workload (run ``release-8``), about
+207 mA a rail, of which 117.4 mW is taken by the SRAMs and register files.
+The worst nodes are two clock buffers at the row ends beside the register
+files, at (251.1, 53.7) um for ``VDD`` and (251.1, 53.5) um for ``VSS``.
+The macro power rests on the kit's typical-only SRAM views and is an
+estimate.
 
 Clocks
 ------
@@ -155,27 +155,28 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising edge from the clock pin to the
-clock pins of the registers (11,721 on ``clk``, 100 on ``clk_ctl``), of the
-16 order-table ways and of the four register files (write and read clock),
-on the final database of run ``release-2`` with its extracted parasitics and
-the functional constraints, one corner's Liberty a session. Each value lies
-midway between the early and late arrival under the 5% derates.
+clock pins of the registers (11,724 on ``clk`` with the three lockup
+latches, 100 on ``clk_ctl``), of the 16 order-table ways and of the four
+register files (write and read clock), on the final database of run
+``release-8`` with its extracted parasitics and the functional constraints,
+one corner's Liberty a session. Each value lies midway between the early and
+late arrival under the 5% derates.
 
 ======  ===========  ==============  ========  =========  ========
 Corner  Clock        Sinks           Min (ps)  Mean (ps)  Max (ps)
 ======  ===========  ==============  ========  =========  ========
-SS      ``clk``      registers       375.7     413.9      449.3
-SS      ``clk``      ways            414.5     424.6      445.2
-SS      ``clk``      register files  401.6     418.5      435.2
-SS      ``clk_ctl``  registers       398.8     414.8      420.9
-TT      ``clk``      registers       282.3     308.2      335.5
-TT      ``clk``      ways            306.7     314.6      332.7
-TT      ``clk``      register files  296.3     308.0      319.7
-TT      ``clk_ctl``  registers       278.7     290.1      294.3
-FF      ``clk``      registers       228.0     248.4      270.8
-FF      ``clk``      ways            246.4     253.2      269.5
-FF      ``clk``      register files  237.5     246.6      255.7
-FF      ``clk_ctl``  registers       210.2     219.7      223.3
+SS      ``clk``      registers       346.7     372.8      395.1
+SS      ``clk``      ways            311.4     334.0      353.1
+SS      ``clk``      register files  375.9     380.3      385.7
+SS      ``clk_ctl``  registers       419.6     426.0      429.3
+TT      ``clk``      registers       271.8     285.9      300.7
+TT      ``clk``      ways            241.4     261.9      279.6
+TT      ``clk``      register files  287.1     290.9      294.4
+TT      ``clk_ctl``  registers       310.5     314.1      316.6
+FF      ``clk``      registers       227.0     237.4      251.0
+FF      ``clk``      ways            202.6     222.1      239.0
+FF      ``clk``      register files  238.1     241.6      243.7
+FF      ``clk_ctl``  registers       246.3     249.2      251.4
 ======  ===========  ==============  ========  =========  ========
 
 When the chip balances its clock trees, each clock pin of the block is a sink
@@ -188,27 +189,31 @@ needs no separate latency.
 Skew between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Inside the block the ``clk_ctl`` tree is balanced to the ``clk`` tree at
-SS, and the 1 to 29 ps left between their means is timed like any skew.
-What the chip adds between the two pins comes out of the slack of the paths
-that cross between the clocks. A ``clk_ctl`` edge that comes late takes
-from the hold slack of the paths from ``clk`` to ``clk_ctl``, and one that
-comes early from the hold slack of the paths back.
+Inside the block the ``clk_ctl`` tree is delayed at its root to the mean of
+the ``clk`` registers at FF (specification, ``clk_ctl``). Its mean still
+comes 12 ps after the ``clk`` mean at FF and 53 ps after it at SS, and that
+is timed like any skew. What the chip adds between the two pins comes out of
+the slack of the paths that cross between the clocks. A ``clk_ctl`` edge
+that comes late takes from the hold slack of the paths from ``clk`` to
+``clk_ctl``, and one that comes early from the hold slack of the paths back.
 
 ======  =========================  =========================  =========
 Corner  ``clk`` to ``clk_ctl``     ``clk_ctl`` to ``clk``     Run
         setup / hold slack         setup / hold slack
 ======  =========================  =========================  =========
-SS      275.8 / 76.2 ps            68.8 / 110.1 ps            release-2
-TT      334.1 / 65.1 ps            409.5 / 54.5 ps            release-2
-FF      366.5 / 60.6 ps            470.7 / 21.4 ps            release-2
+SS      291.6 / 10.3 ps            95.9 / 98.4 ps             release-8
+TT      351.9 / 7.1 ps             359.5 / 51.1 ps            release-8
+FF      384.2 / 10.6 ps            426.9 / 23.0 ps            release-8
 ======  =========================  =========================  =========
 
 The chip clock unit must therefore deliver the ``clk_ctl`` edge at most
-60.6 ps after and at most 21.4 ps before the ``clk`` edge at the block's
-pins, at every corner, and at most 68.8 ps after it for setup at SS (run
-``release-2``). The window comes on top of the 8 ps of hold uncertainty
-that the constraints already take.
+7.1 ps after and at most 23.0 ps before the ``clk`` edge at the block's
+pins, at every corner, and at most 95.9 ps after it for setup at SS (run
+``release-8``). The window comes on top of the 8 ps of hold uncertainty
+that the constraints already take. Its late side is far narrower than in
+release 1.1, because the ``clk_ctl`` registers now come after the ``clk``
+registers at every corner and the paths from ``clk`` to ``clk_ctl`` start
+with little hold slack.
 The skew that shift mode allows was not measured. There, the lockup latches
 give a bit half a test period to pass from the ``clk`` flops to the
 ``clk_ctl`` flops.
@@ -251,9 +256,9 @@ within 350 ps after ``clk``: with 500 ps for the outputs and 33 ps of
 uncertainty, 228 ps remain for the route from the west edge to
 ``report_ready``. For ``rst_ctl_n`` the same sum leaves 189 ps to the AXI
 ready outputs. The Liberty views carry these as combinational arcs. In run
-``release-1`` the worst of these paths had +19.8 ps at SS (``rst_ctl_n`` to
-``axi_wready``); in run ``release-2`` the worst output path from a reset had
-+22.8 ps at SS (``rst_n`` to ``report_ready``).
+``release-8`` the path from ``rst_n`` to ``report_ready`` had +9.1 ps at SS,
+the block's worst setup slack, and the one from ``rst_ctl_n`` to
+``axi_wready`` had +24.1 ps.
 
 Port budgets
 ------------
@@ -286,28 +291,28 @@ Ports                              Dir  Clock        func (ps)    shift (ps)
 In ``func`` the clocks run at 1,111 and 2,222 ps and ``scan_en`` is held
 low. In ``shift`` both clocks are the 5,000 ps test clock, and the stream
 and AXI ports keep their functional budgets, since the paths of the
-neighbouring blocks do not scale with the test clock. In run ``release-2``
-every path from or to a port met setup at SS, TT and FF in both modes, and
-the port registers lay within 37.0 ps of the mean arrival at SS (55.6 ps
-allowed).
+neighbouring blocks do not scale with the test clock. In run ``release-8``
+every path met setup and hold at SS, TT and FF in both modes, and the port
+registers lay within 22.4 ps of the mean arrival of ``clk`` at SS (55.6 ps
+allowed) and within 6.3 ps of that of ``clk_ctl`` (111.1 ps allowed).
 
 Scan
 ----
 
-Every flop is a scan flop, in 16 chains balanced to within one flop. Chain
-n runs from ``scan_in[n]`` to ``scan_out[n]``, through one ``BUFx2`` at
-each port. The chains hold 11,821 flops (11,721 on ``clk`` and 100 on
-``clk_ctl``), 738 or 739 each. Each chain takes one of 16 tiles of the core
-and runs through its leaf clusters from the latest-clocked to the earliest
-(specification, Test), so the order of the flops in a chain follows the
-tree and not the hierarchy. The final netlist gives the order.
+Every flop is a scan flop, in 16 chains balanced to within one flop. Chain n
+runs from ``scan_in[n]`` to ``scan_out[n]``, through one buffer at each port
+(``BUFx2``, or ``BUFx3`` and ``BUFx4`` at six ``scan_in`` ports). The chains
+hold 11,821 flops (11,721 on ``clk`` and 100 on ``clk_ctl``), 738 or 739
+each (run ``release-8``). Each chain takes one of 16 tiles of the core and
+runs through its leaf clusters from the latest-clocked to the earliest
+(specification, Test), so the order of the flops in a chain follows the tree
+and not the hierarchy. The final netlist gives the order.
 
 Three lockup latches (``scan_lockup0`` to ``scan_lockup2``, ``DLLx1`` on
-``clk``) stand where three chains of the west tiles pass from the ``clk``
-flops to the ``clk_ctl`` flops, which come last in their chain (run
-``release-2``). A latch is open while ``clk`` is low, so the bit reaches
-the ``clk_ctl`` side half a cycle late and the skew between the trees
-cannot race it.
+``clk``) stand where three chains pass from the ``clk`` flops to the
+``clk_ctl`` flops, which come last in their chain (run ``release-8``). A
+latch is open while ``clk`` is low, so the bit reaches the ``clk_ctl`` side
+half a cycle late and the skew between the trees cannot race it.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the 200 MHz test
 clock, so a load of 739 bits takes 3.7 us. The ``SDFH`` flops pass data on
@@ -320,7 +325,7 @@ capture, and its budget of 0 ps gives the whole ``clk`` cycle to its tree,
 which reaches every flop and clock gate. Capture is not constrained as a
 mode of its own and is covered by ``func`` at up to 900 MHz.
 
-In run ``release-2`` shift setup had +1,965 ps at SS, and the scan shift
+In run ``release-8`` shift setup had +1,945 ps at SS, and the scan shift
 simulation of the final netlist passed every chain.
 
 Hand-off files
@@ -349,28 +354,37 @@ File                      Contents
 ========================  ====================================================
 
 The Liberty views are written without the input drivers, which the timing
-model would otherwise count into every arc. The SRAM views of the kit are
-typical-only, so every timing figure through an SRAM, in the block and in
-these views, is an estimate.
+model would otherwise count into every arc. Inputs that drive no load in the
+netlist (``order_data[127:100]``, ``report_data[127:110]`` and 22 AXI
+inputs) have no setup or hold check in them. In run ``release-8`` the views
+were read back against the final database and passed all 18 checks, and each
+SDC read alone on the netlist and SPEF gave the same worst slacks at SS as
+the session that wrote it. The SRAM views of the kit are typical-only, so
+every timing figure through an SRAM, in the block and in these views, is an
+estimate.
 
 Open items
 ----------
 
-Release 1.1 is signed off (run ``release-5``: SIGNOFF PASS, every check
-passing, ``signoff/pending`` empty). Hold, the one check that failed in
-release 1.0, is met at SS, TT and FF in both modes: +8.1, +8.3 and +3.3 ps.
-The other items that the first release left open, the static IR drop, the
-match of the registers to the RTL and the placed cell count, were closed
-in release 1.0's work.
+Release 1.2 is signed off in run ``release-8``, with ``signoff/pending``
+empty. Sign-off's verdict was SIGNOFF PASS with 27 checks passing, and lock,
+frozen, antenna, rebuilt, levels, faults and record not applicable. The
+``lock`` check did not apply only because that clone had no lock folder
+beside it. The release run, under the release bars from a clone of the
+same commit with the lock folder beside it, passed all 29 checks, ``lock``
+included (release record *Release 1.2*). Setup is met at SS, TT and FF in both modes with at least +9.1, +56.4
+and +84.1 ps, and hold with at least +10.3, +7.1 and +4.5 ps.
 
 =================  =============================  ===========================
 Item               Figure                         What it moves for the chip
 =================  =============================  ===========================
-clock skew         49.3 ps at FF against the      nothing outside the block;
-                   plan's 20 ps target (run       hold inside is met by
-                   ``release-5``)                 repair
-rebuild            a rebuild repeats release-5    the views of a rebuild can
-                   only to within one mirrored    differ by a few ps; the
-                   cell at the tree stage         released views are
-                                                  release-5's
+clock skew         48.5 / 28.9 / 24.0 ps at SS /  nothing outside the block;
+                   TT / FF over 11,724 registers  hold inside is met by
+                   against the plan's 35 / 25 /   repair
+                   20 ps (run ``release-8``),
+                   met at the tree stage with
+                   32.6 / 19.3 / 18.0 ps on
+                   placement estimates
+rebuild            no second build of release-8   the views handed over are
+                   was compared with it           release-8's
 =================  =============================  ===========================

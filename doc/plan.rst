@@ -704,8 +704,17 @@ Release 1.1's tree gave 82.0 ps at SS, 57.1 ps at TT and 49.3 ps at FF over
 The balanced tree meets the three targets at the tree stage on placement
 estimates (31.4, 19.1 and 17.3 ps, trial ``tree-F``), and so does the
 tree stage of release 1.2's closing run (32.6, 19.3 and 18.0 ps, run
-``release-6``). That run stopped in the routed ECO, so the skew on a final
-database with extracted parasitics has not been measured.
+``release-8``). On that run's final database with extracted parasitics
+the spread is 48.5, 28.9 and 24.0 ps, so the target is missed there.
+Every register arrives about 32 ps earlier than the estimate at SS, but
+the gated groups do not move together. The output word gates gain 8 to 9
+ps on the mean and the write-buffer gates of banks 4 and 5 lose 5 to 12
+(bank 5's second buffer goes from 7.0 to 19.3 ps late). The balance aims
+each group on the tree stage's estimate, with every clock wire on M5,
+while the routed clock nets take M4 to M7 and detour round the macros.
+Holding the target on the final database needs the balance on routed
+clock parasitics, after global route or as a clock ECO on the routed
+database.
 
 The insertion delay follows from the same structure. A register sits 13 to
 15 cells from the port: the root buffer, the builder's levels of LVT
@@ -791,18 +800,19 @@ input, an output port, or several of these (mixed). Most cells sit on an
 input of the AND-OR gate ahead of the endpoint rather than on the endpoint
 pin (2,274 of release 1.1's 3,334).
 
-=====================  ========  ========  ========  ========  ========
-Class                  1.1 tree  1.1 grt   1.1 final 1.2 tree  1.2 grt
-=====================  ========  ========  ========  ========  ========
-flop D                 210       337       337       173       292
-flop SI                72        193       194       18        145
-SRAM input             1,635     2,787     2,787     0         293
-mixed                  6         16        16        3         8
-all                    1,923     3,333     3,334     194       738
-=====================  ========  ========  ========  ========  ========
+=====================  =========  =========  =========  =========  =========  =========
+Class                  1.1 tree   1.1 grt    1.1 final  1.2 tree   1.2 grt    1.2 final
+=====================  =========  =========  =========  =========  =========  =========
+flop D                 210        337        337        173        288        288
+flop SI                72         193        194        18         136        138
+SRAM input             1,635      2,787      2,787      0          777        777
+mixed                  6          16         16         3          11         11
+all                    1,923      3,333      3,334      194        1,212      1,214
+=====================  =========  =========  =========  =========  =========  =========
 
-Release 1.1 is run ``release-5`` and release 1.2 run ``release-6``, which
-stopped in the routed ECO, so release 1.2 has no final column yet.
+Release 1.1 is run ``release-5`` and release 1.2 run ``release-8``. The
+SRAM inputs rose from release-6's 293 at global route to 777 once the ways
+of banks 6 and 7 took 48 ps of margin (see below).
 
 The SRAM inputs follow from the ways' lead. Every way input needs 50 ps of
 hold in the kit's view plus 8 ps of uncertainty, against 35.6 to 38.0 ps of
@@ -817,6 +827,19 @@ cells in front of them, one cell often serving the same pin of both ways.
 The ways' clock now comes 17 ps before its launching flops at FF without
 derates (median over the way pins), where in release 1.1 it came 20 ps
 after them.
+
+On release 1.2's final database with its extraction (run ``release-8``,
+``scripts/hold_need.tcl``, every hold cell at zero delay), 184 of these
+pins miss sign-off's hold at FF and none at TT or SS. 183 are at the ways
+of banks 6 and 7 (worst -11.8 ps) and one is a register-file input (-9.6
+ps). One cell each would mend them, against the 777 that global route put
+in front of SRAM inputs. Global route repairs every pin within its margin
+(23 ps, and 48 ps at those four ways), which has to cover the step to
+extraction measured in release-6, and most of those pins end well above
+zero. Taken as the way's late arrival against its launching
+register's early one, which is the pair that the hold check compares, the
+ways' clock comes a median of 3.2 ps before the register's at FF without
+derates (31.9 ps before to 17.9 ps after).
 
 The flop classes did not fall as far. Of the 366 flop D endpoints behind
 hold cells after the tree (trial ``tree-H``), 252 are paths from input

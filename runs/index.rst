@@ -48,6 +48,7 @@ release-6         a841575  eco    +5.7      0.0       -15.8  0         0       n
 eco-2             a841575  eco    n/m       n/m       n/m    n/m       n/m     n/m     n/m
 release-7         a841575  final  +12.7     0.0       +5.8   0         1       n/m     n/m
 gr-7              a841575  final  +12.7     0.0       +5.8   0         n/m     n/m     n/m
+release-8         a841575  final  +9.1      0.0       +4.5   0         0       68,805  n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -125,3 +126,8 @@ release-7 is the closing ``make signoff`` of 23b42c1 (``release-7.rst``):
 SIGNOFF FAIL on one M5 spacing marker left by the routed ECO; its DRC
 column is sign-off's ``routing`` count. gr-7 is the second build of the
 same commit, whose stage lines and stage databases repeat release-7's.
+release-8 is the closing ``make signoff`` of release 1.2 (``release-8.rst``,
+``release-1.2.rst``): built to detailed route at 3ce7f80 and from the
+routed ECO on at e5299b4, SIGNOFF PASS with 27 checks and 29 under
+``--release``. Its first ECO, at 5b98f04, repeated release-7's router
+markers and was stopped.

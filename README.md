@@ -4,23 +4,20 @@ The drop-copy reconciliation engine keeps each account's reserved and filled not
 
 The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 to M7) at 900 MHz, with 20 SRAM macros, in a fixed outline of 361.26 x 180.63 um.
 
-![Routed block, before fill (run release-5)](runs/routed.png)
+![Routed block, before fill (run release-8)](runs/routed.png)
 
 ## Status
 
-Release 1.1 (commit bb970a3, run `release-5`) is the signed-off release: its `make signoff` from a clean clone ended SIGNOFF PASS with all 28 checks passing, and `signoff run --release` on the same build passed too (`runs/release-1.1.rst`). Its figures fill the tables below unless a row names another run.
+Release 1.2 (commit e5299b4, run `release-8`) is the signed-off release. Its `make signoff` from a clean clone ended SIGNOFF PASS with 27 checks passing, and `signoff run --release` on the same build passed all 29, `lock` and `record` included (`runs/release-1.2.rst`, `runs/release-8.rst`). Release 1.1 (bb970a3, run `release-5`) stays signed off as the release before it. The figures below are release-8's unless a row names another run; RTL a841575; `runs/signoff.csv` is release-8's record, written by `signoff run --record`.
 
-Release 1.2 is not signed off. Its clock tree is built and balanced (`doc/plan.rst`, Tree plan to `clk_ctl`; `flow/clock_balance.tcl`), and its closing run `release-6`, a `make signoff` from a clean clone of 464275d, stopped in the routed ECO on a router error (DRT-1231) that the ECO's retry did not catch (`runs/release-6.rst`); there is no final database and no verdict. What stands, with the run that measured it:
+Release 1.2 rebuilt the clock tree with a latency balance (`doc/plan.rst`, Tree plan), repairs hold at global route by the class of the endpoint, and routes the ECO with the clock nets' non-default rules taken off, which ended release-7's routing failure (the router had flagged the clock nets' own pin stubs as it read them back, 876 markers on an unchanged database). What it met and what it missed against its targets:
 
-- Skew of `clk` at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF over 11,724 registers, within the plan's 35 / 25 / 20 (release 1.1: 82.0 / 57.1 / 49.3), and insertion 405.0 ps at SS against 448.7 (run `release-6`; trials in `runs/tree-*.rst`). Skew on the final database was not measured, since there is none.
-- Hold cells 194 after the tree and 738 after global route, against 1,923 and 3,333 in release 1.1; at the SRAM inputs none after the tree and 293 after global route, against 1,635 and 2,787, and against 361 pins short by the plan's derivation (`scripts/hold_buffers.tcl`, run `release-6`; `doc/plan.rst`, Hold cells by what they protect).
-- A rebuild repeats: a second build from a clean clone of 464275d (run `repeat-6`) gives DEF equal line for line at placement, scan, tree and global route, and the same stage lines but for run times (`scripts/repeat_check`). Release 1.1's mirrored cell came from `optimize_mirroring` at the end of the long tree-stage session; it now runs at the start of global route, straight after the database is read.
+- Met: `clk` skew at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF against the plan's 35 / 25 / 20 (1.1: 82.0 / 57.1 / 49.3); insertion 372.8 ps at SS on the final database against 1.1's 448.7; hold cells at SRAM inputs 777 against 1.1's 2,787; setup and hold at every corner in both modes; SLVT 16.2%.
+- Missed: skew on the final database, 48.5 / 28.9 / 24.0 ps, since whole gated groups move by -9 to +12 ps against the mean from the tree's wire estimate to extraction, and the balance does not see routed clock parasitics; hold cells at flop D and SI pins, 426 against at most 177, mostly on paths from input ports; total power 144.6 mW at TT against at most 1.1's 143.7 (macros 117.4, logic 11.2, registers 8.3, clock network 7.8 mW; 1.1 recorded no split).
+- Over the need: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
+- Repeat: two builds of the same stage inputs (runs `release-7` and `gr-7`) gave DEF equal line for line from placement to global route, and release-8 repeated the stage lines kept in release-7's record to the end of detailed routing. A second build of release 1.2 itself is described in `runs/release-8.rst`.
 
-A second closing run, `release-7` at 23b42c1, ended SIGNOFF FAIL on routing alone: 27 checks passed, slack included (setup +9.1 ps at SS with outputs, hold +10.2 / +7.1 / +5.8 ps at SS / TT / FF), and one M5 spacing marker, a chip-enable net beside an SRAM clock net, came out of the routed ECO, whose router ended at 895 markers of its own, nearly all on clock nets (`runs/release-7.rst`). The margin at the east ways left only two port endpoints for the ECO. On that final database the `clk` spread is 48.5 / 28.5 / 23.8 ps at SS / TT / FF, over the plan's target; hold cells 1,214 (flop D and SI 426, SRAM inputs 777); power 144.6 mW at TT, over release 1.1's 143.7. A second build (`gr-7`) repeated every stage line and the stage databases to the line.
-
-Open in release 1.2: the clean closing run and `--release`; hold cells at flop D and SI pins (437 after global route against a target of 177), mostly on paths from input ports; 415 way write-data pins that miss hold on extraction, since the ways' clocks gain less than the registers' from global route to extraction; and 4 pins over the slew limit at SS on long scan links driven by flops. `flow/eco.tcl` now takes the pin of DRT-1231 from the stage's log and buffers nets still over the slew limit; run `eco-2` on release-6's routed database caught the error and routed again, but was still routing at the landing, so both fixes are unproven (`runs/release-6.rst`).
-
-Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst`), unless a row names another run. RTL a841575; `runs/signoff.csv` is that run's record, written by `signoff run --record`.
+Open: the skew target on extracted parasitics (a balance on routed clock parasitics), the flop hold-cell target (aiming the port registers' groups at the mean, plan, Hold cells by what they protect) and the power target.
 
 | item | state | evidence |
 |---|---|---|
@@ -29,10 +26,10 @@ Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst
 | testbench, 11 runs | all pass on the RTL, the synthesised and the final netlist | sign-off `bench` and `gatesim` |
 | mutants | 30 of 30, and 19 of 20 in control logic | sign-off `mutants`; the survivor in `doc/verification.rst` |
 | coverage | 99.7% of lines, 99.6% of branches | sign-off `coverage`; also in CI |
-| RTL match | every output, register clock and reset proved equal to the RTL | sign-off `rtl`, since the register arrays are mapped before the memory passes (run `rtl-1`) |
-| power grid | 1.28% on VDD, 1.36% on VSS | sign-off `ir` |
-| routing | 0 violations, nothing above M7 | sign-off `routing`, `drc` (258 rules), `lvs` |
-| setup and hold | met at SS, TT and FF in both modes | sign-off `slack`; worst paths in `runs/release-5-paths.txt` |
+| RTL match | every output, register clock and reset proved equal to the RTL | sign-off `rtl` (run `rtl-1` for the method) |
+| power grid | 2.18% on VDD, 1.64% on VSS | sign-off `ir` |
+| routing | 0 violations, nothing above M7 | sign-off `routing`, `drc`, `lvs` |
+| setup and hold | met at SS, TT and FF in both modes | sign-off `slack`; worst paths in `runs/release-8-paths.txt` |
 | hand-off views | LEF, Liberty SS/TT/FF, SPEF, netlist, stand-alone SDC of each mode, GDS; read back by `scripts/check_views` (18 of 18) | `make views` |
 | own checks | floorplan, scan shift through every chain, four-state, SLVT share, GDS layers: all pass | `build/signoff/summary.txt` |
 
@@ -40,27 +37,27 @@ Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +2.7 ps at SS; +69.6 ps at TT, +97.3 ps at FF (worst of register and output paths), both modes | release-5 |
-| hold, every corner, both modes | 0 ps | +8.1 ps at SS, +8.3 ps at TT, +3.3 ps at FF | release-5 |
-| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 415.0 ps against 413.8 ps for `clk` at SS, 290.2 against 308.3 at TT, 219.8 against 248.5 at FF | release-5 |
-| clock-pin slew | 60 ps at TT | 38.4 ps | release-5 |
-| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | release 1.2 tree stage: 18.0 ps at FF, 19.3 at TT, 32.6 at SS, met; release 1.1: 49.3, 57.1, 82.0 (`doc/plan.rst`, Skew) | release-6 (tree), release-5 |
-| insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 405.0 ps at the tree stage (`clk_ctl` balanced to it at FF) | release-6 (tree) |
-| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | after global route: flop D and SI 437, missed; SRAM inputs 293 against 361 pins short by the plan's derivation | release-6 (global route) |
-| rebuild repeats | DEF equal line for line from placement to global route | equal at placement, scan, tree and global route | release-6, repeat-6 |
-| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 35.6 ps of the mean (55.6 allowed) | release-5 |
-| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +2.09 ns | release-5 |
-| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-5 |
-| SLVT share | at most 28% of instances | 15.6% (10,946 of 70,192; `scripts/slvt_share` on the final database) | release-5 |
-| no unknown control output after reset | none | passes (`scripts/four_state`) | release-5 |
+| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +9.1 ps at SS (outputs included); +56.4 ps at TT, +84.1 ps at FF, both modes | release-8 |
+| hold, every corner, both modes | 0 ps | +10.3 ps at SS, +7.1 ps at TT, +4.5 ps at FF | release-8 |
+| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 426.0 ps against 372.8 ps for `clk` at SS, 314.1 against 285.9 at TT, 249.2 against 237.4 at FF (`clk_ctl` balanced at FF) | release-8 |
+| clock-pin slew | 60 ps at TT | 32.5 ps | release-8 |
+| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 18.0 / 19.3 / 32.6 ps at FF / TT / SS, met; final database 24.0 / 28.9 / 48.5, missed (release 1.1 tree: 49.3, 57.1, 82.0) | release-8, release-5 |
+| insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 405.0 ps at the tree stage, 372.8 ps on the final database | release-8 |
+| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 426, missed; SRAM inputs 777, against 184 pins short at zero delay on the final parasitics | release-8 |
+| rebuild repeats | DEF equal line for line from placement to global route | equal at placement, scan, tree and global route | release-7, gr-7 |
+| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 22.4 ps of the mean (55.6 allowed) | release-8 |
+| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.95 ns | release-8 |
+| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-8 |
+| SLVT share | at most 28% of instances | 16.2% (11,180 of 68,805; `scripts/slvt_share` on the final database) | release-8 |
+| no unknown control output after reset | none | passes (`scripts/four_state`) | release-8 |
 | die area | at most 65,260 um2 | 65,254 um2 (361.26 x 180.63 um) | sign-off `goals` |
-| starting utilization | 52% | 51.9% at the floorplan with scan flops and taps | release-5 |
-| static IR drop | at most 3% per rail | 1.28% on VDD, 1.36% on VSS (9.55 mV) | release-5 |
-| power | (measured) | 143.7 mW at TT on the workload | release-5 |
+| starting utilization | 52% | 51.9% at placement with scan flops and taps | release-8 |
+| static IR drop | at most 3% per rail | 2.18% on VDD, 1.64% on VSS (15.2 mV) | release-8 |
+| power | at most release 1.1's 143.7 mW at TT (release 1.2) | 144.6 mW at TT on the workload, missed | release-8 |
 | record-to-output latency | at most 12 cycles | 11 cycles | sign-off `goals` |
 | throughput | 1,000 records per 1,000 cycles | 1,000 | sign-off `goals` |
-| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-5 |
-| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 70,192 in the final netlist; 3,334 of them hold cells (2,575 in release-2) | release-5 |
+| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-8 |
+| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 68,805 in the final netlist; 1,214 of them hold cells (3,334 in release 1.1) | release-8 |
 
 ## Runs
 
@@ -84,6 +81,7 @@ Figures below come from run `release-5` at commit bb970a3 (`runs/release-1.1.rst
 | eco-2 | working copy of ce93e7f with the changed ECO | the ECO alone on a copy of release-6's routed database | DRT-1231 caught and retried; second attempt unfinished at the landing (`runs/release-6.rst`) |
 | release-7 | 23b42c1 | second closing `make signoff` of release 1.2, 40 ps more hold margin at the ways of banks 6 and 7 | SIGNOFF FAIL on one M5 spacing marker from the routed ECO; 27 checks pass (`runs/release-7.rst`) |
 | gr-7 | 23b42c1 | second build of the same commit to the ECO | stage lines and DEF equal to release-7's (`runs/release-7.rst`) |
+| release-8 | 3ce7f80 to detailed route, e5299b4 from the ECO | closing `make signoff` of release 1.2: the ECO routes without the clock nets' non-default rules | SIGNOFF PASS, 27 checks; `--release` 29 checks; release 1.2 (`runs/release-8.rst`, `runs/release-1.2.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
@@ -92,12 +90,13 @@ Every run that decided something has a record in `runs/` and a row in `runs/inde
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` calls them, in about 20 minutes: sign-off's lock, design, bench, coverage and mutant checks; the flow through placement and scan; sign-off's early constraint check on the placed database; the floorplan, SLVT, four-state, GDS-layer and scan-shift checks, and the rebuild comparison, each also on a spoiled input, which must fail |
-| `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees with the chains ordered again, global route with hold repair, detailed route, the routed ECO, fill and GDS), `signoff run --record` with every check, and the own checks on the final database. It takes about three hours on 15 cores; the summary is in `build/signoff/summary.txt` |
+| `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees with the chains ordered again, global route with hold repair, detailed route, the routed ECO, fill and GDS), `signoff run --record` with every check, and the own checks on the final database. It took 2.2 hours on 15 cores in run release-8 and 4.3 in release-7 on a slower machine; the summary is in `build/signoff/summary.txt` |
 | `make views` | the hand-off views in `build/views/` from the final database: GDS, LEF abstract, Liberty of each corner, SPEF, netlist and the stand-alone SDC of each mode, each read back by `scripts/check_views`, which fails on a spoiled view |
 | `make finish` | the build to GDS alone, each stage rerun only when the content of its inputs changed |
 | `make model` | the two Murphi models with rumur (outside CI) |
 | `scripts/repeat_check A B` | compares the stage databases of two build folders as DEF, line by line, from placement to global route |
 | `scripts/clock_report FOLDER` | insertion delays of each clock's registers, the ways and the register files, and the worst crossing slacks, one corner a session, on a final database with its SPEF |
+| `scripts/hold_need.tcl` | the hold cells that the SRAM and register-file inputs need with every hold cell in place at zero delay, by class and corner at a given margin |
 | `scripts/clock_groups.tcl`, `scripts/hold_buffers.tcl`, `scripts/clock_picture.tcl` | clock arrivals by gate, leaf and depth; hold cells by the endpoint they protect; a picture of the clock tree. `make signoff` runs them on the tree stage and the final database (`build/signoff/figure_*.log`) |
 
 The test command is `make ci`. It needs the machine's EDA tools on the path: `signoff` (the sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's `rumur` package. `build/` holds every result and is rebuilt from the committed files.
