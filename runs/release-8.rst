@@ -3,9 +3,10 @@ release-8: the closing make signoff of release 1.2
 
 ``make route`` in a fresh clone of commit 3ce7f80 (RTL a841575) under
 ``/var/cache``, with an empty ``build/`` and an empty ``signoff/pending`` as
-committed, from 15:25 UTC, and then ``make signoff`` (``SIGNOFF_JOBS=14``)
+committed, from 15:21 UTC, and then ``make signoff`` (``SIGNOFF_JOBS=14``)
 in the same clone at e5299b4 from 16:53 UTC. Between the two commits only
-``flow/eco.tcl`` and two figure scripts changed, so every stage up to
+``flow/eco.tcl`` changed among the stage inputs (a figure script was
+added), so every stage up to
 detailed routing kept its stamp and only the routed ECO onward ran again.
 The stage lines up to detailed routing equal release-7's (23b42c1, whose
 stage inputs are the same) but for run times.
@@ -36,16 +37,16 @@ its retry at 895 markers, nearly all between clock nets and the rails.
 
 The tree builder gives each clock root and gated net a non-default rule
 with double spacing on M1 to M3 (``CTS_NDR_*``, 325 nets with the SRAM
-clock nets' own rule). Read back from the database, the clock nets' pin
-stubs break that spacing to the rails and to the pads' pins, although the
-main route had ended at 0. A fresh session that only reads the unchanged
+clock nets' own rule). Read back from the database, the clock nets break
+that spacing in the router's view, on M1 and M2 against the rails and the
+pads' own pins, although the main route had ended at 0. A fresh session that only reads the unchanged
 routed database and starts the router shows it (probe ``diag-8``, three
 threads, stopped after the first iteration)::
 
     [INFO DRT-0199]   Number of violations = 876.
 
-The router then rips up clock wires to mend markers that it cannot mend,
-and takes signal nets with it. The first ECO of this run, at 5b98f04 (the
+The router cannot mend these markers and spends its iterations on them.
+In release-7 it left one real spacing marker among them. The first ECO of this run, at 5b98f04 (the
 retry keeping clock wires, marker nets routed again), repeated release-7
 exactly: DRT-1231 on ``u_table.g_bank[6].u_bank.buffer_entry[204]/SI``,
 then 2,490 markers falling to 895, and 1,359 at the start of its first
@@ -62,7 +63,8 @@ which is what sign-off's ``routing`` check holds them to::
     eco: round 1, 0 DRC violations after the ECO route
     eco: 588 s
 
-The router went from 743 markers to 0 in four iterations without DRT-1231.
+With the rules off, the router still counted 743 markers after its first
+iteration, but it mended them all in three more, without DRT-1231.
 The stage took 10 minutes, against 66 in release-7.
 
 Slack and the ECO against release 1.1
@@ -124,8 +126,8 @@ ungated registers                      5,296      +3.3           +4.5
 
 The output word gates gain 8 to 9 ps on the mean, and the write-buffer
 gates of banks 4 and 5 lose 5 to 12 (the bank rows are from the routed
-database before the ECO, which left every clock wire in place). The balance aimed each group on the
-tree stage's estimate, with the clock wires on M5. The routed clock nets
+database before the ECO, which left every clock wire in place). The
+balance aimed each group on the tree stage's estimate, with the clock wires on M5. The routed clock nets
 use M4 to M7 and detour around the macros, so the estimate is wrong by a
 different amount on each branch. Mending it needs the balance on routed
 clock parasitics, after global route or as a clock ECO on the routed

@@ -10,14 +10,14 @@ The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 t
 
 Release 1.2 (commit e5299b4, run `release-8`) is the signed-off release. Its `make signoff` from a clean clone ended SIGNOFF PASS with 27 checks passing, and `signoff run --release` on the same build passed all 29, `lock` and `record` included (`runs/release-1.2.rst`, `runs/release-8.rst`). Release 1.1 (bb970a3, run `release-5`) stays signed off as the release before it. The figures below are release-8's unless a row names another run; RTL a841575; `runs/signoff.csv` is release-8's record, written by `signoff run --record`.
 
-Release 1.2 rebuilt the clock tree with a latency balance (`doc/plan.rst`, Tree plan), repairs hold at global route by the class of the endpoint, and routes the ECO with the clock nets' non-default rules taken off, which ended release-7's routing failure (the router had flagged the clock nets' own pin stubs as it read them back, 876 markers on an unchanged database). What it met and what it missed against its targets:
+Release 1.2 rebuilt the clock tree with a latency balance (*Drop-copy reconciliation engine*, Tree plan), repairs hold at global route by the class of the endpoint, and routes the ECO with the clock nets' non-default rules taken off. That ended release-7's routing failure: reading the routed database back, the router flagged the clock nets against the rails at the tree builder's double spacing (876 markers on an unchanged database) and could not mend them. What it met and what it missed against its targets:
 
 - Met: `clk` skew at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF against the plan's 35 / 25 / 20 (1.1: 82.0 / 57.1 / 49.3); insertion 372.8 ps at SS on the final database against 1.1's 448.7; hold cells at SRAM inputs 777 against 1.1's 2,787; setup and hold at every corner in both modes; SLVT 16.2%.
 - Missed: skew on the final database, 48.5 / 28.9 / 24.0 ps, since whole gated groups move by -9 to +12 ps against the mean from the tree's wire estimate to extraction, and the balance does not see routed clock parasitics; hold cells at flop D and SI pins, 426 against at most 177, mostly on paths from input ports; total power 144.6 mW at TT against at most 1.1's 143.7 (macros 117.4, logic 11.2, registers 8.3, clock network 7.8 mW; 1.1 recorded no split).
 - Over the need: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
 - Repeat: two builds of the same stage inputs (runs `release-7` and `gr-7`) gave DEF equal line for line from placement to global route, and release-8 repeated the stage lines kept in release-7's record to the end of detailed routing. A second build of release 1.2 itself is described in `runs/release-8.rst`.
 
-Open: the skew target on extracted parasitics (a balance on routed clock parasitics), the flop hold-cell target (aiming the port registers' groups at the mean, plan, Hold cells by what they protect) and the power target.
+Open: the skew target on extracted parasitics (a balance on routed clock parasitics), the flop hold-cell target (aiming the port registers' groups at the mean, *Drop-copy reconciliation engine*, Hold cells by what they protect) and the power target.
 
 | item | state | evidence |
 |---|---|---|
