@@ -385,6 +385,8 @@ clock skew         48.5 / 28.9 / 24.0 ps at SS /  nothing outside the block;
                    met at the tree stage with
                    32.6 / 19.3 / 18.0 ps on
                    placement estimates
-rebuild            no second build of release-8   the views handed over are
-                   was compared with it           release-8's
+rebuild            a second build from a clean    the views handed over are
+                   clone (run ``gr-8``) gave      release-8's, and a rebuild
+                   every stage database equal     gives the same
+                   to release-8's
 =================  =============================  ===========================

@@ -49,6 +49,7 @@ eco-2             a841575  eco    n/m       n/m       n/m    n/m       n/m     n
 release-7         a841575  final  +12.7     0.0       +5.8   0         1       n/m     n/m
 gr-7              a841575  final  +12.7     0.0       +5.8   0         n/m     n/m     n/m
 release-8         a841575  final  +9.1      0.0       +4.5   0         0       68,805  n/m
+gr-8              a841575  final  +9.1      0.0       +5.8   0         n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -130,4 +131,7 @@ release-8 is the closing ``make signoff`` of release 1.2 (``release-8.rst``,
 ``release-1.2.rst``): built to detailed route at 3ce7f80 and from the
 routed ECO on at e5299b4, SIGNOFF PASS with 27 checks and 29 under
 ``--release``. Its first ECO, at 5b98f04, repeated release-7's router
-markers and was stopped.
+markers and was stopped. gr-8 is the second build of release 1.2 from a clean clone, whose stage
+lines and databases repeat release-8's from placement to the final
+database; its hold column is the flow's own figure at FF, since sign-off
+did not run on it.

@@ -100,8 +100,9 @@ hold cells at SRAM inputs, at most       2,787                777 (184 pins shor
 setup and hold, both modes, 3 corners    met                  met                    yes
 SLVT at most 28%                         15.6%                16.2%                  yes
 total power at TT, at most 143.7 mW      143.7                144.6                  no
-DEF of a rebuild equal, placement to     mirrored cell at     equal (runs gr-7,      yes
-global route                             the tree stage       release-7)
+DEF of a rebuild equal, placement to     mirrored cell at     equal from placement   yes
+global route                             the tree stage       to the final database
+                                                              (run gr-8)
 =======================================  ===================  =====================  ======
 
 The figures and their causes are in ``release-8.rst``. The skew target is
@@ -122,3 +123,7 @@ What went unchecked
   is an estimate, and the GDS holds the SRAMs as empty cells.
 - The skew, flop hold-cell and power targets of the release are missed,
   as above.
+
+A second build from a clean clone (run ``gr-8``) repeated every stage line
+and every stage database of release-8, from placement to the final
+database (``release-8.rst``).

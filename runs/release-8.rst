@@ -193,10 +193,24 @@ in their rows.
 Repeat
 ------
 
-No second build of this run was made. Its stages up to detailed routing
-have the inputs of release-7's, which run ``gr-7`` built again to equal
-stage lines and databases from placement to global route. The ECO stage
-of this run was not repeated in a second folder.
+Run ``gr-8`` built ``make finish`` from a second clean clone, of f74633f
+(whose stage inputs equal e5299b4's), in its own folder at the same pinned
+thread counts, 17:47 to 18:51 UTC. Its stage lines equal release-8's but
+for run times (187 lines from synthesis to the final database), and
+``scripts/repeat_check`` found every stage database equal::
+
+    repeat_check: 4_place equal, 215676 lines
+    repeat_check: 5_scan equal, 215719 lines
+    repeat_check: 6_cts equal, 222765 lines
+    repeat_check: 7_groute equal, 225282 lines
+    repeat_check: 7_route equal, 1671410 lines
+    repeat_check: 7_eco equal, 1671378 lines
+    repeat_check: 8_final equal, 1807938 lines
+
+Release-8 built its stages up to detailed routing at 3ce7f80 and the rest
+at e5299b4, and gr-8 built them all at one commit, so the equal databases
+also show that the change of commit in the middle of release-8 changed
+nothing.
 
 What went unchecked
 -------------------

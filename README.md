@@ -15,7 +15,7 @@ Release 1.2 rebuilt the clock tree with a latency balance (*Drop-copy reconcilia
 - Met: `clk` skew at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF against the plan's 35 / 25 / 20 (1.1: 82.0 / 57.1 / 49.3); insertion 372.8 ps at SS on the final database against 1.1's 448.7; hold cells at SRAM inputs 777 against 1.1's 2,787; setup and hold at every corner in both modes; SLVT 16.2%.
 - Missed: skew on the final database, 48.5 / 28.9 / 24.0 ps, since whole gated groups move by -9 to +12 ps against the mean from the tree's wire estimate to extraction, and the balance does not see routed clock parasitics; hold cells at flop D and SI pins, 426 against at most 177, mostly on paths from input ports; total power 144.6 mW at TT against at most 1.1's 143.7 (macros 117.4, logic 11.2, registers 8.3, clock network 7.8 mW; 1.1 recorded no split).
 - Over the need: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
-- Repeat: two builds of the same stage inputs (runs `release-7` and `gr-7`) gave DEF equal line for line from placement to global route, and release-8 repeated the stage lines kept in release-7's record to the end of detailed routing. A second build of release 1.2 itself is described in `runs/release-8.rst`.
+- Repeat: a second build of release 1.2 from a clean clone (run `gr-8`) gave the same stage lines but for run times and DEF equal line for line at every stage from placement to the final database (`scripts/repeat_check`).
 
 Open: the skew target on extracted parasitics (a balance on routed clock parasitics), the flop hold-cell target (aiming the port registers' groups at the mean, *Drop-copy reconciliation engine*, Hold cells by what they protect) and the power target.
 
@@ -44,7 +44,7 @@ Open: the skew target on extracted parasitics (a balance on routed clock parasit
 | clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 18.0 / 19.3 / 32.6 ps at FF / TT / SS, met; final database 24.0 / 28.9 / 48.5, missed (release 1.1 tree: 49.3, 57.1, 82.0) | release-8, release-5 |
 | insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 405.0 ps at the tree stage, 372.8 ps on the final database | release-8 |
 | hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 426, missed; SRAM inputs 777, against 184 pins short at zero delay on the final parasitics | release-8 |
-| rebuild repeats | DEF equal line for line from placement to global route | equal at placement, scan, tree and global route | release-7, gr-7 |
+| rebuild repeats | DEF equal line for line from placement to global route | equal at every stage from placement to the final database, and every stage line equal | release-8, gr-8 |
 | port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 22.4 ps of the mean (55.6 allowed) | release-8 |
 | modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.95 ns | release-8 |
 | full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-8 |
@@ -82,6 +82,7 @@ Open: the skew target on extracted parasitics (a balance on routed clock parasit
 | release-7 | 23b42c1 | second closing `make signoff` of release 1.2, 40 ps more hold margin at the ways of banks 6 and 7 | SIGNOFF FAIL on one M5 spacing marker from the routed ECO; 27 checks pass (`runs/release-7.rst`) |
 | gr-7 | 23b42c1 | second build of the same commit to the ECO | stage lines and DEF equal to release-7's (`runs/release-7.rst`) |
 | release-8 | 3ce7f80 to detailed route, e5299b4 from the ECO | closing `make signoff` of release 1.2: the ECO routes without the clock nets' non-default rules | SIGNOFF PASS, 27 checks; `--release` 29 checks; release 1.2 (`runs/release-8.rst`, `runs/release-1.2.rst`) |
+| gr-8 | f74633f | second build of release 1.2 from a clean clone, to the final database | stage lines and DEF equal to release-8's at every stage (`runs/release-8.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
