@@ -533,6 +533,13 @@ SLVT     355.9           64.5/46.2/38.1  ``tree-B``
 SLVT would buy another 32 ps of insertion and no skew, for about 1,800 more
 SLVT cells on the clock, so the tree stays LVT.
 
+The tree costs power. On the workload at TT the clock network takes
+7.80 mW in release 1.2 (run ``release-8``) against 6.86 mW in release 1.1
+(run ``rebuild-1.1``): 0.56 mW in the 606 pads of the balance and 0.29 mW
+in LVT tree buffers where 1.1 had RVT. That is the whole of release 1.2's
+0.96 mW over 1.1, whose total is the power target; registers, logic and
+macros moved by 0.03 mW or less.
+
 Causes of skew
 ~~~~~~~~~~~~~~
 
@@ -713,8 +720,15 @@ ps on the mean and the write-buffer gates of banks 4 and 5 lose 5 to 12
 each group on the tree stage's estimate, with every clock wire on M5,
 while the routed clock nets take M4 to M7 and detour round the macros.
 Holding the target on the final database needs the balance on routed
-clock parasitics, after global route or as a clock ECO on the routed
-database.
+clock parasitics. Global route's estimate does not give them: over the
+12,491 endpoints in both of release-8's hold dumps at FF (global route and
+routed; ``scripts/hold_step --groups``), the capture clock came 34.9 ps
+earlier on extraction on average; the output word gates' registers came
+4.4 ps earlier than that average and the ungated registers 2.0 ps later
+than it, 6.4 ps apart, against 8.6 ps apart from the tree stage's
+estimate to extraction (``scripts/clock_groups.tcl`` on both databases).
+A balance at global route would remove about a quarter of the groups'
+offsets; the rest needs a clock ECO on the extracted routed database.
 
 The insertion delay follows from the same structure. A register sits 13 to
 15 cells from the port: the root buffer, the builder's levels of LVT
@@ -841,18 +855,58 @@ register's early one, which is the pair that the hold check compares, the
 ways' clock comes a median of 3.2 ps before the register's at FF without
 derates (31.9 ps before to 17.9 ps after).
 
-The flop classes did not fall as far. Of the 366 flop D endpoints behind
-hold cells after the tree (trial ``tree-H``), 252 are paths from input
-ports. Their minimum input delay of 0 counts from the register nearest
-the mean arrival, and the balance brings most registers up to the latest
-groups, a few ps after that mean, so a port path into them needs more than
-its input buffer to hold, and global route adds 10 ps more on these paths.
-The SI links gain cells at global route (18 after the tree, 145 after
-global route) where the chain order, taken at FF on placement estimates,
-meets the derate on the unshared parts of the two clock paths (review row
-16). Aiming the port registers' groups at the mean rather than the latest
-group would spare most of the port cells without widening the skew, since
-the mean lies inside the range; it was not tried for release 1.2.
+The flop classes did not fall as far, and the paths from the ``clk`` input
+ports set a floor under them. Their minimum input delay of 0 counts from
+the register nearest the mean arrival, which the hold check takes at its
+early arrival, while the capturing register is taken at its late one.
+With the 5% derates the two clock paths part by a tenth of the insertion
+delay, about 24 ps at FF, and the capturing registers sit a few ps after
+the mean besides. On the final database of release 1.2 (run
+``release-8``) the report input ``report_data[84]`` to
+``u_report_input.skid_slot[76]`` has its reference at 221.0 ps and its
+capture clock at 258.7 ps at FF (232.6 and 246.3 ps before the derates),
+so with 8 ps of uncertainty and 2.1 ps of hold time the 30.5 ps of input
+buffer, wire and AND-OR gate leave it 17.3 ps short without its hold
+cell. The two clock paths share the tree down to ``clkbuf_0_clk_regs``,
+but the reference is a budget point rather than a launching register, and
+the timing gives no reconvergence credit between them (0.00 ps).
+``scripts/hold_need.tcl`` with every hold cell at zero delay counts the
+pins that miss at margin 0:
+
+=====================  ==================  ==================
+Class                  tree stage, FF      final, FF
+=====================  ==================  ==================
+paths from ports       172 (worst -25.4)   173 (worst -31.7)
+flop SI from a flop    16 (worst -8.2)     49 (worst -11.2)
+flop D from a flop     0                   0
+=====================  ==================  ==================
+
+The 172 port pins are 168 distinct ports, so about 170 cells are needed
+whatever the tree does, against a target of 177 for every flop D and SI
+cell together. Two trials led the port registers' leaf groups at the tree
+stage of release-8's placement (``flow/clock_balance.tcl`` given the
+registers within 40 ps of hold on a path from a ``clk`` input port, 517 of
+them in 106 leaf groups):
+
+* one coarse pad less than the other groups (lead 26 / 18 / 14 ps at SS /
+  TT / FF, trial ``tree-I``): flop D cells after the tree fell from 173 to
+  76 and the port pins that need one at FF from 172 to 64, but these
+  groups lean on wire more than on cells, so at SS they fell below every
+  other group, and the tree stage's skew rose to 43.6 / 33.2 / 28.2 ps;
+  global route then overflowed at two gcells and stopped;
+* the registers' mean (lead 7 / 3 / 7 ps, trial ``tree-J``): skew 31.1 /
+  21.2 / 19.9 ps, within the target, and flop D cells 160 against 173.
+
+With this tree's insertion delay the flop hold-cell target and the skew
+target cannot both be met: the port cells go away only where the port
+registers lead the others by about 25 ps at FF. A lower insertion delay
+at FF would shrink the derates' share, which needs a shallower tree than
+this one. The SI links gain cells at global route (18 after the tree, 138
+on the final database) where the chain order, taken at FF on placement
+estimates, meets the derate on the unshared parts of the two clock paths
+(review row 16), and the global-route margin of 8 ps, which covers the
+step to extraction, places cells that extraction shows were not needed
+(49 SI pins miss without them).
 
 The step from global route to extraction (see Hold) is larger at the ways
 of the east end now that they lead. In the closing run of release 1.2 that

@@ -50,6 +50,11 @@ release-7         a841575  final  +12.7     0.0       +5.8   0         1       n
 gr-7              a841575  final  +12.7     0.0       +5.8   0         n/m     n/m     n/m
 release-8         a841575  final  +9.1      0.0       +4.5   0         0       68,805  n/m
 gr-8              a841575  final  +9.1      0.0       +5.8   0         n/m     n/m     n/m
+tree-I            a841575  cts    +1.8      0.0       +0.0   n/m       n/m     n/m     n/m
+tree-I (groute)   a841575  grt    -56.9     -2,768.2  -13.8  2         n/m     n/m     n/m
+tree-J            a841575  cts    +1.4      0.0       +0.1   n/m       n/m     n/m     n/m
+tree-J (groute)   a841575  grt    -54.2     -2,636.3  -8.4   2         n/m     n/m     n/m
+rebuild-1.1       a841575  final  +2.7      0.0       +3.3   0         n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -135,3 +140,13 @@ markers and was stopped. gr-8 is the second build of release 1.2 from a clean cl
 lines and databases repeat release-8's from placement to the final
 database; its hold column is the flow's own figure at FF, since sign-off
 did not run on it.
+
+tree-I and tree-J lead the port registers' leaf groups at the tree stage
+of release-8's placement, by one coarse pad and by the registers' mean
+(``tree-I.rst``). Their global-route rows are before the stage's repair,
+which did not run: both stopped on 2 gcells of overflow. rebuild-1.1 is
+``make finish`` from a clean clone of release 1.1's commit, bb970a3, at
+its thread counts, whose stage lines from the tree stage to the routed
+ECO equal release-5's; its hold column is the flow's own figure at FF
+after the ECO. Sign-off's ``power`` check on it gives release 1.1's power
+by group (``rebuild-1.1.rst``).

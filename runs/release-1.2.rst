@@ -109,8 +109,14 @@ The figures and their causes are in ``release-8.rst``. The skew target is
 met where the balance aims (the tree stage) and missed on extracted
 parasitics, where whole gated groups move by -9 to +12 ps against the
 mean. The flop hold cells are mostly on paths from input ports (plan,
-Hold cells by what they protect). Power is 0.9 mW over 1.1's; release 1.1
-recorded no split by group, so only the totals compare.
+Hold cells by what they protect); trials ``tree-I`` and ``tree-J`` after
+the release showed that leading those registers enough to spare their
+cells breaks the skew target in this tree (``tree-I.rst``). Power is
+0.96 mW over 1.1's. Release 1.1 recorded no split by group, so it was
+built again from its commit (run ``rebuild-1.1``, the same stage lines,
+143.66 mW): the clock network rose from 6.86 to 7.80 mW, 0.56 of it in
+the balance's 606 pads and 0.29 in the LVT tree buffers, while registers,
+logic and macros moved by 0.03 mW or less (``rebuild-1.1.rst``).
 
 What went unchecked
 -------------------

@@ -1,5 +1,8 @@
-# Hold cells that the SRAM and register-file inputs need without the ones in place
+# Hold cells that the SRAM and register-file inputs and the flops' D and SI
+# pins need without the ones in place
 #
+# A flop pin is classed by the start of its shortest path at each corner:
+# port_paths (from an input port), flop_d or flop_si (from a register).
 # Usage: CHECK_ODB=build/flow/8_final.odb [SPEF=build/flow/8_final.spef] [HOLD_MARGIN=23] \
 #          STACK_DIR=build/stack openroad -no_init -no_splash -threads 2 -exit scripts/hold_need.tcl
 
@@ -122,6 +125,37 @@ foreach corner $corners {
     }
 }
 
+# Flop D and SI pins within 40 ps of the margin, by corner. Their class is
+# the start of the shortest path; a pin whose class differs between corners
+# counts under the class of its worst corner.
+lappend classes port_paths flop_d flop_si
+set flop_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == D || lib_pin_name == SI"]
+if {![llength $flop_pins]} { fail "no flop D or SI pin" }
+set window [expr {$margin + 40.0}]
+set flop_class [dict create]
+foreach corner $corners {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -to $flop_pins \
+                          -group_path_count [llength $flop_pins] -endpoint_path_count 1 -slack_max $window] {
+        set end_pin [get_property $path_end endpoint]
+        set name [get_full_name $end_pin]
+        set value [expr {1e12 * [$path_end slack]}]
+        if {[get_property [get_property $path_end startpoint] is_port]} {
+            set class port_paths
+        } elseif {[get_property $end_pin lib_pin_name] eq "SI"} {
+            set class flop_si
+        } else {
+            set class flop_d
+        }
+        dict set slack $name $corner $value
+        if {![dict exists $flop_class $name] || $value < [dict get $flop_class $name slack]} {
+            dict set flop_class $name [dict create class $class slack $value]
+        }
+    }
+}
+dict for {name entry} $flop_class {
+    dict set pin_class $name [dict get $entry class]
+}
+
 # Cells by class and corner, at the least delay of one HB4 cell (ps)
 set cell_delay {SS 60.0 TT 40.0 FF 28.0}
 set need [dict create]
@@ -144,9 +178,16 @@ foreach corner $corners {
             incr cells $count
             dict set need $name $corner $count
         }
-        if {$timed == 0} { fail "no pin of class $class has a hold check at $corner" }
-        puts [format "hold_need: %s %-14s %4d pins timed, %4d short of 0, %4d short of %.1f ps, worst %6.1f ps, %4d cells" \
-            $corner $class $timed $below_zero $below_margin $margin $worst $cells]
+        if {$class in {port_paths flop_d flop_si}} {
+            set label [format "within %.0f ps" $window]
+            set worst_text [expr {$timed ? [format "%6.1f ps" $worst] : "  none"}]
+        } else {
+            if {$timed == 0} { fail "no pin of class $class has a hold check at $corner" }
+            set label timed
+            set worst_text [format "%6.1f ps" $worst]
+        }
+        puts [format "hold_need: %s %-14s %4d pins %s, %4d short of 0, %4d short of %.1f ps, worst %s, %4d cells" \
+            $corner $class $timed $label $below_zero $below_margin $margin $worst_text $cells]
     }
 }
 

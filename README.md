@@ -13,11 +13,11 @@ Release 1.2 (commit e5299b4, run `release-8`) is the signed-off release. Its `ma
 Release 1.2 rebuilt the clock tree with a latency balance (*Drop-copy reconciliation engine*, Tree plan), repairs hold at global route by the class of the endpoint, and routes the ECO with the clock nets' non-default rules taken off. That ended release-7's routing failure: reading the routed database back, the router flagged the clock nets against the rails at the tree builder's double spacing (876 markers on an unchanged database) and could not mend them. What it met and what it missed against its targets:
 
 - Met: `clk` skew at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF against the plan's 35 / 25 / 20 (1.1: 82.0 / 57.1 / 49.3); insertion 372.8 ps at SS on the final database against 1.1's 448.7; hold cells at SRAM inputs 777 against 1.1's 2,787; setup and hold at every corner in both modes; SLVT 16.2%.
-- Missed: skew on the final database, 48.5 / 28.9 / 24.0 ps, since whole gated groups move by -9 to +12 ps against the mean from the tree's wire estimate to extraction, and the balance does not see routed clock parasitics; hold cells at flop D and SI pins, 426 against at most 177, mostly on paths from input ports; total power 144.6 mW at TT against at most 1.1's 143.7 (macros 117.4, logic 11.2, registers 8.3, clock network 7.8 mW; 1.1 recorded no split).
+- Missed: skew on the final database, 48.5 / 28.9 / 24.0 ps, since whole gated groups move by -9 to +12 ps against the mean from the tree's wire estimate to extraction, and the balance does not see routed clock parasitics; hold cells at flop D and SI pins, 426 against at most 177, mostly on paths from input ports; total power 144.6 mW at TT against at most 1.1's 143.7 (macros 117.4, logic 11.2, registers 8.3, clock network 7.8 mW). Release 1.1 rebuilt (run `rebuild-1.1`) gives 117.4, 11.2, 8.2 and 6.9 mW: the clock network makes the whole 0.96 mW, 0.56 of it in the balance's 606 pads and 0.29 in LVT tree buffers where 1.1 had RVT.
 - Over the need: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
 - Repeat: a second build of release 1.2 from a clean clone (run `gr-8`) gave the same stage lines but for run times and DEF equal line for line at every stage from placement to the final database (`scripts/repeat_check`).
 
-Open: the skew target on extracted parasitics (a balance on routed clock parasitics), the flop hold-cell target (aiming the port registers' groups at the mean, *Drop-copy reconciliation engine*, Hold cells by what they protect) and the power target.
+Open, each with its own row in `signoff/pending`: the skew target on extracted parasitics, the flop hold-cell target and the power target. After release 1.2, trials `tree-I` and `tree-J` led the leaf groups of the registers that capture from the `clk` input ports (`runs/tree-I.rst`). About 170 such port paths need a hold cell each at FF in this tree, since their minimum input delay of 0 counts from the early arrival of the register nearest the mean and the 5% derates part the two clock paths by about 24 ps. One coarse pad less on their groups cut the tree stage's flop D cells from 173 to 76 but widened its skew to 43.6 / 33.2 / 28.2 ps; aimed at the mean, the skew held (31.1 / 21.2 / 19.9 ps) and 13 cells were spared. So in this tree the flop hold-cell target and the skew target conflict (*Drop-copy reconciliation engine*, Hold cells by what they protect). Both trials' global routes stopped on 2 gcells of overflow at the spot where trial `tree-G` overflowed, and neither change was kept. A rebuild of release 1.1 from its commit (run `rebuild-1.1`) repeated release-5's stage lines and gives its power by group for the comparison (`runs/rebuild-1.1.rst`).
 
 | item | state | evidence |
 |---|---|---|
@@ -43,7 +43,7 @@ Open: the skew target on extracted parasitics (a balance on routed clock parasit
 | clock-pin slew | 60 ps at TT | 32.5 ps | release-8 |
 | clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 18.0 / 19.3 / 32.6 ps at FF / TT / SS, met; final database 24.0 / 28.9 / 48.5, missed (release 1.1 tree: 49.3, 57.1, 82.0) | release-8, release-5 |
 | insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 405.0 ps at the tree stage, 372.8 ps on the final database | release-8 |
-| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 426, missed; SRAM inputs 777, against 184 pins short at zero delay on the final parasitics | release-8 |
+| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 426, missed: 173 port paths alone miss at FF with every hold cell at zero delay, and leading their registers broke the skew target (trial tree-I); SRAM inputs 777, against 184 pins short at zero delay on the final parasitics | release-8, tree-I |
 | rebuild repeats | DEF equal line for line from placement to global route | equal at every stage from placement to the final database, and every stage line equal | release-8, gr-8 |
 | port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 22.4 ps of the mean (55.6 allowed) | release-8 |
 | modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.95 ns | release-8 |
@@ -53,7 +53,7 @@ Open: the skew target on extracted parasitics (a balance on routed clock parasit
 | die area | at most 65,260 um2 | 65,254 um2 (361.26 x 180.63 um) | sign-off `goals` |
 | starting utilization | 52% | 51.9% at placement with scan flops and taps | release-8 |
 | static IR drop | at most 3% per rail | 2.18% on VDD, 1.64% on VSS (15.2 mV) | release-8 |
-| power | at most release 1.1's 143.7 mW at TT (release 1.2) | 144.6 mW at TT on the workload, missed | release-8 |
+| power | at most release 1.1's 143.7 mW at TT (release 1.2) | 144.6 mW at TT on the workload, missed: clock network 7.8 mW against 1.1's 6.9, the other groups within 0.03 mW | release-8, rebuild-1.1 |
 | record-to-output latency | at most 12 cycles | 11 cycles | sign-off `goals` |
 | throughput | 1,000 records per 1,000 cycles | 1,000 | sign-off `goals` |
 | no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-8 |
@@ -83,6 +83,8 @@ Open: the skew target on extracted parasitics (a balance on routed clock parasit
 | gr-7 | 23b42c1 | second build of the same commit to the ECO | stage lines and DEF equal to release-7's (`runs/release-7.rst`) |
 | release-8 | 3ce7f80 to detailed route, e5299b4 from the ECO | closing `make signoff` of release 1.2: the ECO routes without the clock nets' non-default rules | SIGNOFF PASS, 27 checks; `--release` 29 checks; release 1.2 (`runs/release-8.rst`, `runs/release-1.2.rst`) |
 | gr-8 | f74633f | second build of release 1.2 from a clean clone, to the final database | stage lines and DEF equal to release-8's at every stage (`runs/release-8.rst`) |
+| tree-I, tree-J | trial | the port registers' leaf groups led by one coarse pad, and aimed at the mean; global-route hold margin of 5 ps at flop endpoints | tree stage: flop D cells 76 and 160 against 173, skew 43.6 / 33.2 / 28.2 and 31.1 / 21.2 / 19.9 ps; both global routes stopped on 2 gcells of overflow; not kept (`runs/tree-I.rst`) |
+| rebuild-1.1 | bb970a3 | `make finish` of release 1.1 from a clean clone, and sign-off's `power` check on it | every stage line equal to release-5's but run times; power by group (`runs/rebuild-1.1.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
@@ -97,7 +99,7 @@ Every run that decided something has a record in `runs/` and a row in `runs/inde
 | `make model` | the two Murphi models with rumur (outside CI) |
 | `scripts/repeat_check A B` | compares the stage databases of two build folders as DEF, line by line, from placement to global route |
 | `scripts/clock_report FOLDER` | insertion delays of each clock's registers, the ways and the register files, and the worst crossing slacks, one corner a session, on a final database with its SPEF |
-| `scripts/hold_need.tcl` | the hold cells that the SRAM and register-file inputs need with every hold cell in place at zero delay, by class and corner at a given margin |
+| `scripts/hold_need.tcl` | the hold cells that the SRAM and register-file inputs and the flops' D and SI pins (paths from ports apart) need with every hold cell in place at zero delay, by class and corner at a given margin |
 | `scripts/clock_groups.tcl`, `scripts/hold_buffers.tcl`, `scripts/clock_picture.tcl` | clock arrivals by gate, leaf and depth; hold cells by the endpoint they protect; a picture of the clock tree. `make signoff` runs them on the tree stage and the final database (`build/signoff/figure_*.log`) |
 
 The test command is `make ci`. It needs the machine's EDA tools on the path: `signoff` (the sign-off command), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's `rumur` package. `build/` holds every result and is rebuilt from the committed files.
