@@ -55,6 +55,8 @@ tree-I (groute)   a841575  grt    -56.9     -2,768.2  -13.8  2         n/m     n
 tree-J            a841575  cts    +1.4      0.0       +0.1   n/m       n/m     n/m     n/m
 tree-J (groute)   a841575  grt    -54.2     -2,636.3  -8.4   2         n/m     n/m     n/m
 rebuild-1.1       a841575  final  +2.7      0.0       +3.3   0         n/m     n/m     n/m
+clock-eco-1       a841575  route  -6.4      -6.4      -10.5  n/m       n/m     n/m     n/m
+clock-eco-2       a841575  final  +9.1      0.0       +5.8   0         n/m     n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -150,3 +152,9 @@ its thread counts, whose stage lines from the tree stage to the routed
 ECO equal release-5's; its hold column is the flow's own figure at FF
 after the ECO. Sign-off's ``power`` check on it gives release 1.1's power
 by group (``rebuild-1.1.rst``).
+
+clock-eco-1 and clock-eco-2 are probes on release-8's routed and final
+databases of a tree balance on extracted parasitics (``clock-eco.rst``):
+pads in rounds without a new extraction, stopped (its row is the timing
+with the pads unrouted), and tree buffers swapped between flavours on the
+final database, which left the skew at 42.6 / 27.4 / 24.0 ps.
