@@ -729,15 +729,19 @@ than it, 6.4 ps apart, against 8.6 ps apart from the tree stage's
 estimate to extraction (``scripts/clock_groups.tcl`` on both databases).
 A balance at global route would remove about a quarter of the groups'
 offsets; the rest needs a clock ECO on the extracted routed database.
-Two probes on release-8's databases (``clock-eco.rst``) bound that ECO.
-Pads change the connections of the nets above them, whose extracted
+Three probes on release-8's databases (``clock-eco.rst``) bound that
+ECO. Pads change the connections of the nets above them, whose extracted
 parasitics the timer then drops, so the balance run on the routed
 database without a new extraction each round chased trunks with no wire
-and did not converge; each round of pads has to be routed and extracted
-before the next. Swapping tree buffers between flavours keeps the
+and did not converge. Swapping tree buffers between flavours keeps the
 extraction valid but moves a buffer by one or two ps, and fourteen such
 swaps took the skew only from 48.5 / 28.9 / 24.0 to 42.6 / 27.4 /
-24.0 ps.
+24.0 ps. One routed and extracted round of 188 pads made it worse
+(50.2 / 32.3 / 27.9 ps) and left 1,384 router markers: the pads went
+where the legaliser found room, their trunks were routed again with other
+lengths, and two flops next to pads lost their pin access. Such an ECO
+needs free sites kept beside the tree's nodes from placement on, and pad
+delays measured after routing.
 
 The insertion delay follows from the same structure. A register sits 13 to
 15 cells from the port: the root buffer, the builder's levels of LVT

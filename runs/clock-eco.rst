@@ -1,5 +1,5 @@
-clock-eco-1 and clock-eco-2: the tree balanced on extraction
-============================================================
+clock-eco-1 to clock-eco-3: the tree balanced on extraction
+===========================================================
 
 clock-eco-1: the latency balance on the routed database's extraction
 --------------------------------------------------------------------
@@ -79,3 +79,41 @@ buffer's delay by one or two ps, against the 13 to 19 ps by which the
 output word groups come early at SS. Flavour swaps alone therefore do
 not reach the target; the balance on extraction needs routed pad rounds,
 each extracted again (clock-eco-1).
+
+clock-eco-3: routed and extracted rounds of pads
+------------------------------------------------
+
+A third scratch script ran the balance one round at a time on release-8's
+routed database (``7_route.odb``) and its extraction: one round of coarse
+pads (``BUFx2`` RVT, 25.4 / 17.6 / 12.9 ps at SS / TT / FF, as measured
+in clock-eco-1), placed with every other cell locked, the pads' nets and
+the signal nets of the cells within 1 um of a pad routed again with the
+clock nets' non-default rules taken off (as in the routed ECO, with its
+DRT-1231 retry), then extracted in a session of its own before the next
+round, at 8 threads. Rounds of finer pads were to follow::
+
+    clock_balance: round 1, 1375 leaf groups, BUFx2_ASAP7_75t_R pads, SS 346.8 to 394.3 (aim 394.3), TT 271.9 to 300.6 (aim 300.6), FF 227.5 to 251.1 (aim 251.1)
+    clock_balance: round 1, 188 pads, 0 coarse pads made fine
+    ceco: 188 new cells, 5725 nets to route again
+    [ERROR DRT-1231] Pin park_insert\[45\]$_DFF_P_/SI does not have access point
+    [ERROR DRT-1231] Pin u_report_input.skid_slot\[93\]$_DFFE_PP_/SI does not have access point
+    [INFO DRT-0199]   Number of violations = 1384.
+
+The route stopped twice on a flop pin that a new pad had left without
+access, and the third attempt ended with 1,384 markers (465 end-of-line
+keep-out, 315 corner spacing, 119 shorts). Read on its extraction, the
+round made the skew worse::
+
+    ceco: in: clk SS insertion 383.4 ps (360.7 to 410.9), skew 50.2 ps over 11724 registers
+    ceco: in: clk TT insertion 293.0 ps (277.5 to 309.8), skew 32.3 ps over 11724 registers
+    ceco: in: clk FF insertion 242.2 ps (227.3 to 255.3), skew 27.9 ps over 11724 registers
+    ceco: in: FF hold worst slack -13.0 ps, total negative slack -32.5 ps
+
+The latest group rose from 394.3 to 410.9 ps at SS, past the aim and its
+4 ps of tolerance: the trunks that took pads were routed again, with
+other lengths than before, and the pads sit where the legaliser found room
+rather than at their nodes. The probe was stopped after that round; its
+databases were not kept. A clock ECO of pads on this routed block
+therefore needs room for the pads beside the tree's nodes (spare sites
+kept free from placement on), and its pad delays and trunk changes
+measured after routing, not predicted.

@@ -57,6 +57,7 @@ tree-J (groute)   a841575  grt    -54.2     -2,636.3  -8.4   2         n/m     n
 rebuild-1.1       a841575  final  +2.7      0.0       +3.3   0         n/m     n/m     n/m
 clock-eco-1       a841575  route  -6.4      -6.4      -10.5  n/m       n/m     n/m     n/m
 clock-eco-2       a841575  final  +9.1      0.0       +5.8   0         n/m     n/m     n/m
+clock-eco-3       a841575  route  +1.9      0.0       -13.0  n/m       1,384   n/m     n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -153,8 +154,11 @@ ECO equal release-5's; its hold column is the flow's own figure at FF
 after the ECO. Sign-off's ``power`` check on it gives release 1.1's power
 by group (``rebuild-1.1.rst``).
 
-clock-eco-1 and clock-eco-2 are probes on release-8's routed and final
+clock-eco-1 to clock-eco-3 are probes on release-8's routed and final
 databases of a tree balance on extracted parasitics (``clock-eco.rst``):
 pads in rounds without a new extraction, stopped (its row is the timing
-with the pads unrouted), and tree buffers swapped between flavours on the
-final database, which left the skew at 42.6 / 27.4 / 24.0 ps.
+with the pads unrouted); tree buffers swapped between flavours on the
+final database, which left the skew at 42.6 / 27.4 / 24.0 ps; and one
+routed and extracted round of 188 pads, whose route ended with 1,384
+markers and whose skew rose to 50.2 / 32.3 / 27.9 ps (its row is that
+round's extraction).

@@ -17,7 +17,7 @@ Release 1.2 rebuilt the clock tree with a latency balance (*Drop-copy reconcilia
 - Over the need: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
 - Repeat: a second build of release 1.2 from a clean clone (run `gr-8`) gave the same stage lines but for run times and DEF equal line for line at every stage from placement to the final database (`scripts/repeat_check`).
 
-Open, each with its own row in `signoff/pending`: the skew target on extracted parasitics, the flop hold-cell target and the power target. After release 1.2, trials `tree-I` and `tree-J` led the leaf groups of the registers that capture from the `clk` input ports (`runs/tree-I.rst`). About 170 such port paths need a hold cell each at FF in this tree, since their minimum input delay of 0 counts from the early arrival of the register nearest the mean and the 5% derates part the two clock paths by about 24 ps. One coarse pad less on their groups cut the tree stage's flop D cells from 173 to 76 but widened its skew to 43.6 / 33.2 / 28.2 ps; aimed at the mean, the skew held (31.1 / 21.2 / 19.9 ps) and 13 cells were spared. So in this tree the flop hold-cell target and the skew target conflict (*Drop-copy reconciliation engine*, Hold cells by what they protect). Both trials' global routes stopped on 2 gcells of overflow at the spot where trial `tree-G` overflowed, and neither change was kept. For the skew on extracted parasitics, two probes on release-8's databases (`runs/clock-eco.rst`) showed that a balance on the routed database needs an extraction after each routed round of pads, and that flavour swaps of tree buffers alone reach only 42.6 / 27.4 / 24.0 ps. A rebuild of release 1.1 from its commit (run `rebuild-1.1`) repeated release-5's stage lines and gives its power by group for the comparison (`runs/rebuild-1.1.rst`).
+Open, each with its own row in `signoff/pending`: the skew target on extracted parasitics, the flop hold-cell target and the power target. After release 1.2, trials `tree-I` and `tree-J` led the leaf groups of the registers that capture from the `clk` input ports (`runs/tree-I.rst`). About 170 such port paths need a hold cell each at FF in this tree, since their minimum input delay of 0 counts from the early arrival of the register nearest the mean and the 5% derates part the two clock paths by about 24 ps. One coarse pad less on their groups cut the tree stage's flop D cells from 173 to 76 but widened its skew to 43.6 / 33.2 / 28.2 ps; aimed at the mean, the skew held (31.1 / 21.2 / 19.9 ps) and 13 cells were spared. So in this tree the flop hold-cell target and the skew target conflict (*Drop-copy reconciliation engine*, Hold cells by what they protect). Both trials' global routes stopped on 2 gcells of overflow at the spot where trial `tree-G` overflowed, and neither change was kept. For the skew on extracted parasitics, three probes on release-8's databases (`runs/clock-eco.rst`) showed that a balance on the routed database needs an extraction after each routed round of pads, that flavour swaps of tree buffers alone reach only 42.6 / 27.4 / 24.0 ps, and that a routed round of 188 pads, placed where the legaliser found room and with their trunks routed again, made the skew worse (50.2 / 32.3 / 27.9 ps) and left 1,384 router markers. A rebuild of release 1.1 from its commit (run `rebuild-1.1`) repeated release-5's stage lines and gives its power by group for the comparison (`runs/rebuild-1.1.rst`).
 
 | item | state | evidence |
 |---|---|---|
@@ -84,7 +84,7 @@ Open, each with its own row in `signoff/pending`: the skew target on extracted p
 | release-8 | 3ce7f80 to detailed route, e5299b4 from the ECO | closing `make signoff` of release 1.2: the ECO routes without the clock nets' non-default rules | SIGNOFF PASS, 27 checks; `--release` 29 checks; release 1.2 (`runs/release-8.rst`, `runs/release-1.2.rst`) |
 | gr-8 | f74633f | second build of release 1.2 from a clean clone, to the final database | stage lines and DEF equal to release-8's at every stage (`runs/release-8.rst`) |
 | tree-I, tree-J | trial | the port registers' leaf groups led by one coarse pad, and aimed at the mean; global-route hold margin of 5 ps at flop endpoints | tree stage: flop D cells 76 and 160 against 173, skew 43.6 / 33.2 / 28.2 and 31.1 / 21.2 / 19.9 ps; both global routes stopped on 2 gcells of overflow; not kept (`runs/tree-I.rst`) |
-| clock-eco-1, clock-eco-2 | probe | the latency balance run again on release-8's routed database with its extraction; tree buffers swapped between flavours on its final database | pads without a new extraction each round did not converge (stopped); 14 flavour swaps left the skew at 42.6 / 27.4 / 24.0 ps (`runs/clock-eco.rst`) |
+| clock-eco-1 to clock-eco-3 | probe | the latency balance run again on release-8's routed database with its extraction; tree buffers swapped between flavours on its final database; one routed and extracted round of pads | pads without a new extraction each round did not converge (stopped); 14 flavour swaps left the skew at 42.6 / 27.4 / 24.0 ps; 188 routed pads left 1,384 router markers and skew 50.2 / 32.3 / 27.9 ps (`runs/clock-eco.rst`) |
 | rebuild-1.1 | bb970a3 | `make finish` of release 1.1 from a clean clone, and sign-off's `power` check on it | every stage line equal to release-5's but run times; power by group (`runs/rebuild-1.1.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
