@@ -93,10 +93,11 @@ insertion at SS, at most 448.7 ps        448.7                405.0 tree, 372.8 
                                                               final
 hold cells at flop D and SI, at most     531                  426                    no
 177
-hold cells at SRAM inputs, at most       2,787                777 (184 pins short    yes,
-2,787 and as derived                                          at zero delay)         above
-                                                                                     the
-                                                                                     need
+hold cells at SRAM inputs, at most       2,787                777 (184 pins short    at most
+2,787 and as derived                                          at zero delay)         2,787:
+                                                                                     yes; as
+                                                                                     derived:
+                                                                                     no
 setup and hold, both modes, 3 corners    met                  met                    yes
 SLVT at most 28%                         15.6%                16.2%                  yes
 total power at TT, at most 143.7 mW      143.7                144.6                  no

@@ -12,12 +12,12 @@ Release 1.2 (commit e5299b4, run `release-8`) is the signed-off release. Its `ma
 
 Release 1.2 rebuilt the clock tree with a latency balance (*Drop-copy reconciliation engine*, Tree plan), repairs hold at global route by the class of the endpoint, and routes the ECO with the clock nets' non-default rules taken off. That ended release-7's routing failure: reading the routed database back, the router flagged the clock nets against the rails at the tree builder's double spacing (876 markers on an unchanged database) and could not mend them. What it met and what it missed against its targets:
 
-- Met: `clk` skew at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF against the plan's 35 / 25 / 20 (1.1: 82.0 / 57.1 / 49.3); insertion 372.8 ps at SS on the final database against 1.1's 448.7; hold cells at SRAM inputs 777 against 1.1's 2,787; setup and hold at every corner in both modes; SLVT 16.2%.
+- Met: `clk` skew at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF against the plan's 35 / 25 / 20 (1.1: 82.0 / 57.1 / 49.3); insertion 372.8 ps at SS on the final database against 1.1's 448.7; hold cells at SRAM inputs 777 against at most 1.1's 2,787 (but not as few as the plan derives, below); setup and hold at every corner in both modes; SLVT 16.2%.
 - Missed: skew on the final database, 48.5 / 28.9 / 24.0 ps, since whole gated groups move by -9 to +12 ps against the mean from the tree's wire estimate to extraction, and the balance does not see routed clock parasitics; hold cells at flop D and SI pins, 426 against at most 177, mostly on paths from input ports; total power 144.6 mW at TT against at most 1.1's 143.7 (macros 117.4, logic 11.2, registers 8.3, clock network 7.8 mW). Release 1.1 rebuilt (run `rebuild-1.1`) gives 117.4, 11.2, 8.2 and 6.9 mW: the clock network makes the whole 0.96 mW, 0.56 of it in the balance's 606 pads and 0.29 in LVT tree buffers where 1.1 had RVT.
-- Over the need: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
+- Over the need, so missed: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
 - Repeat: a second build of release 1.2 from a clean clone (run `gr-8`) gave the same stage lines but for run times and DEF equal line for line at every stage from placement to the final database (`scripts/repeat_check`).
 
-Open, each with its own row in `signoff/pending`: the skew target on extracted parasitics, the flop hold-cell target and the power target. After release 1.2, trials `tree-I` and `tree-J` led the leaf groups of the registers that capture from the `clk` input ports (`runs/tree-I.rst`). About 170 such port paths need a hold cell each at FF in this tree, since their minimum input delay of 0 counts from the early arrival of the register nearest the mean and the 5% derates part the two clock paths by about 24 ps. One coarse pad less on their groups cut the tree stage's flop D cells from 173 to 76 but widened its skew to 43.6 / 33.2 / 28.2 ps; aimed at the mean, the skew held (31.1 / 21.2 / 19.9 ps) and 13 cells were spared. So in this tree the flop hold-cell target and the skew target conflict (*Drop-copy reconciliation engine*, Hold cells by what they protect). Both trials' global routes stopped on 2 gcells of overflow at the spot where trial `tree-G` overflowed, and neither change was kept. For the skew on extracted parasitics, three probes on release-8's databases (`runs/clock-eco.rst`) showed that a balance on the routed database needs an extraction after each routed round of pads, that flavour swaps of tree buffers alone reach only 42.6 / 27.4 / 24.0 ps, and that a routed round of 188 pads, placed where the legaliser found room and with their trunks routed again, made the skew worse (50.2 / 32.3 / 27.9 ps) and left 1,384 router markers. A rebuild of release 1.1 from its commit (run `rebuild-1.1`) repeated release-5's stage lines and gives its power by group for the comparison (`runs/rebuild-1.1.rst`).
+Open, each with its own row in `signoff/pending`: the skew target on extracted parasitics, the flop hold-cell target, the SRAM hold cells against the plan's need and the power target. After release 1.2, trials `tree-I` and `tree-J` led the leaf groups of the registers that capture from the `clk` input ports (`runs/tree-I.rst`). About 170 such port paths need a hold cell each at FF in this tree, since their minimum input delay of 0 counts from the early arrival of the register nearest the mean and the 5% derates part the two clock paths by about 24 ps. One coarse pad less on their groups cut the tree stage's flop D cells from 173 to 76 but widened its skew to 43.6 / 33.2 / 28.2 ps; aimed at the mean, the skew held (31.1 / 21.2 / 19.9 ps) and 13 cells were spared. So in this tree the flop hold-cell target and the skew target conflict (*Drop-copy reconciliation engine*, Hold cells by what they protect). Both trials' global routes stopped on 2 gcells of overflow at the spot where trial `tree-G` overflowed, and neither change was kept. For the skew on extracted parasitics, three probes on release-8's databases (`runs/clock-eco.rst`) showed that a balance on the routed database needs an extraction after each routed round of pads, that flavour swaps of tree buffers alone reach only 42.6 / 27.4 / 24.0 ps, and that a routed round of 188 pads, placed where the legaliser found room and with their trunks routed again, made the skew worse (50.2 / 32.3 / 27.9 ps) and left 1,384 router markers. A rebuild of release 1.1 from its commit (run `rebuild-1.1`) repeated release-5's stage lines and gives its power by group for the comparison (`runs/rebuild-1.1.rst`).
 
 | item | state | evidence |
 |---|---|---|
@@ -43,7 +43,7 @@ Open, each with its own row in `signoff/pending`: the skew target on extracted p
 | clock-pin slew | 60 ps at TT | 32.5 ps | release-8 |
 | clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 18.0 / 19.3 / 32.6 ps at FF / TT / SS, met; final database 24.0 / 28.9 / 48.5, missed (release 1.1 tree: 49.3, 57.1, 82.0) | release-8, release-5 |
 | insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 405.0 ps at the tree stage, 372.8 ps on the final database | release-8 |
-| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 426, missed: 173 port paths alone miss at FF with every hold cell at zero delay, and leading their registers broke the skew target (trial tree-I); SRAM inputs 777, against 184 pins short at zero delay on the final parasitics | release-8, tree-I |
+| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 426, missed: 173 port paths alone miss at FF with every hold cell at zero delay, and leading their registers broke the skew target (trial tree-I); SRAM inputs 777, within 2,787 but missed against the need of about 184 (pins short with every hold cell at zero delay on the final parasitics) | release-8, tree-I |
 | rebuild repeats | DEF equal line for line from placement to global route | equal at every stage from placement to the final database, and every stage line equal | release-8, gr-8 |
 | port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 22.4 ps of the mean (55.6 allowed) | release-8 |
 | modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.95 ns | release-8 |
