@@ -940,10 +940,19 @@ register files             8               1.6 to 13.2          19.7 to 27.9 ear
 The data to every way came about 37 ps faster on extraction than in the
 global-route estimate, and so did the launching flops' clocks; the clocks
 of the ways of banks 0 to 4 came 19 to 26 ps earlier too, but those of
-banks 6 and 7 barely moved. Why the estimate of those four ways' clock
-nets is so much closer to extraction than elsewhere was not traced; they
-sit at the sparse east end, where the leaves hang on long nets (see
-Causes of skew), and the closing run's tree is the same. Global route
+banks 6 and 7 barely moved. The stage that differs is the trunk from a
+way's mouth driver to its mouth buffer. On release-8's global route and
+its extraction (the flow's timing on each, one path a way at FF), every
+other stage of the clock paths runs 5 to 30% faster on extraction, but
+the trunk and mouth buffer of bank 6's way 0 take 63.0 ps against 41.6 ps
+estimated, and bank 0's 55.5 against 47.2, while the trunk's wire
+capacitance falls (``macro_clock_trunk_5``, 25.1 to 19.8 fF): the
+estimate misses the trunk's resistance, more so on the long trunks to the
+east. The layers that the router gave those trunks were not read. Taken
+at the pins, the way clocks of banks 0 to 4 came 19 to 25 ps earlier on
+extraction at FF, those of banks 5 to 7 only 7 to 13 ps, and the
+registers' mean 33.1 ps (macro clock pins read on both databases). Global
+route
 therefore repairs the pins of those four ways to 48 ps (40 ps more than the common margin), which leaves 4 ps
 after the worst step, above the routed ECO's margin of 3; the other SRAM
 inputs keep 23 ps. A margin of 48 ps at every SRAM pin would have put
