@@ -104,6 +104,8 @@ module dcr_engine
   logic park_lookup_valid;
   logic [31:0] park_lookup_key;
   logic [15:0] park_lookup_sequence;
+  logic park_count_up;
+  logic park_count_down;
   logic [5:0] park_occupancy;
   logic [15:0] park_age;
 
@@ -265,6 +267,8 @@ module dcr_engine
     .park_lookup_valid    (park_lookup_valid),
     .park_lookup_key      (park_lookup_key),
     .park_lookup_sequence (park_lookup_sequence),
+    .park_count_up        (park_count_up),
+    .park_count_down      (park_count_down),
     .park_occupancy       (park_occupancy),
     .product_valid        (product_valid),
     .product_control      (product_control),
@@ -331,6 +335,8 @@ module dcr_engine
     .replay_valid      (replay_valid),
     .replay_slot       (replay_slot),
     .replay_pop        (replay_pop),
+    .count_up          (park_count_up),
+    .count_down        (park_count_down),
     .occupancy         (park_occupancy)
   );
 

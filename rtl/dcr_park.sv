@@ -2,7 +2,8 @@
 // wait here. A lookup from U0 marks every entry with its key and sequence,
 // and marked entries are offered one at a time to the arbiter as replays. An
 // entry that waits PARK_AGE cycles unmarked starts an expiry search, which
-// offers the lowest parked sequence of its key as an expired replay.
+// offers the lowest parked sequence of its key as an expired replay. Offers
+// and expiry searches take the entries in turn, so none waits without bound.
 module dcr_park
   import dcr_pkg::*;
 #(
@@ -24,6 +25,10 @@ module dcr_park
   output logic        replay_valid,
   output slot_t       replay_slot,
   input  logic        replay_pop,
+
+  // count of taken entries, from U0
+  input  logic        count_up,
+  input  logic        count_down,
 
   output logic [5:0]  occupancy
 );
@@ -61,6 +66,19 @@ module dcr_park
       below[i] = below[i-1] | bits[i-1];
     end
     lowest = bits & ~below;
+  endfunction
+
+  // First set bit after the one-hot turn, wrapping round
+  function automatic logic [PARK_ENTRIES-1:0] next_in_turn(input logic [PARK_ENTRIES-1:0] bits,
+                                                           input logic [PARK_ENTRIES-1:0] turn);
+    logic [PARK_ENTRIES-1:0] after;
+    logic [PARK_ENTRIES-1:0] later;
+    after = '0;
+    for (int i = 1; i < PARK_ENTRIES; i++) begin
+      after[i] = after[i-1] | turn[i-1];
+    end
+    later = lowest(bits & after);
+    next_in_turn = later != '0 ? later : lowest(bits);
   endfunction
 
   // Insert into the lowest free entry
@@ -108,12 +126,14 @@ module dcr_park
     end
   end
 
+  // The age difference wraps 65,536 cycles after the insert, so an entry
+  // stays aged once it has reached PARK_AGE, until it is stored again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_aged <= '0;
     end else begin
       for (int i = 0; i < PARK_ENTRIES; i++) begin
-        entry_aged[i] <= !store[i] && (now - entry_stamp[i]) >= park_age;
+        entry_aged[i] <= !store[i] && (entry_aged[i] || (now - entry_stamp[i]) >= park_age);
       end
     end
   end
@@ -123,13 +143,14 @@ module dcr_park
 
   // Replay offer, held until the arbiter takes it
   logic [PARK_ENTRIES-1:0] offer_next;
+  logic [PARK_ENTRIES-1:0] offer_turn;
   logic offer_load;
   parked_t offer_report;
   logic offer_expired;
   slot_t offer_slot;
 
   assign offer_load = !replay_valid || replay_pop;
-  assign offer_next = lowest(entry_valid & pending & ~offer);
+  assign offer_next = next_in_turn(entry_valid & pending & ~offer, offer_turn);
   assign freed = replay_pop ? offer : '0;
 
   always_comb begin
@@ -148,6 +169,14 @@ module dcr_park
     end else if (offer_load) begin
       replay_valid <= offer_next != '0;
       offer <= offer_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_turn <= '0;
+    end else if (offer_load && offer_next != '0) begin
+      offer_turn <= offer_next;
     end
   end
 
@@ -228,10 +257,15 @@ module dcr_park
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expiry_source <= '0;
+    end else if (expiry_state == EXPIRY_IDLE && due != '0) begin
+      expiry_source <= next_in_turn(due, expiry_source);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     case (expiry_state)
-      EXPIRY_IDLE: begin
-        expiry_source <= lowest(due);
-      end
       EXPIRY_MATCH: begin
         for (int i = 0; i < PARK_ENTRIES; i++) begin
           candidate[i] <= entry_valid[i] && entry_key[i] == expiry_key;
@@ -260,12 +294,13 @@ module dcr_park
     end
   end
 
-  // Occupancy
+  // Taken entries. A replay keeps its entry counted until U0 has decided
+  // it, so that records issued ahead of it still see the buffer full.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= 6'd0;
     end else begin
-      occupancy <= occupancy + 6'(insert_valid) - 6'(replay_pop);
+      occupancy <= occupancy + 6'(count_up) - 6'(count_down);
     end
   end
 

@@ -39,6 +39,8 @@ module dcr_update
   output logic         park_lookup_valid,
   output logic [31:0]  park_lookup_key,
   output logic [15:0]  park_lookup_sequence,
+  output logic         park_count_up,
+  output logic         park_count_down,
   input  logic [5:0]   park_occupancy,
 
   // operands and word for M0
@@ -218,6 +220,7 @@ module dcr_update
   logic is_record;
   logic is_control;
   logic is_order;
+  logic is_replay;
   logic expired;
   logic order_new;
   logic order_cancel;
@@ -236,6 +239,7 @@ module dcr_update
     is_control = valid_b2 && slot_b2.source == SOURCE_CONTROL;
     is_record = valid_b2 && slot_b2.source != SOURCE_CONTROL;
     is_order = slot_b2.source == SOURCE_ORDER;
+    is_replay = slot_b2.source == SOURCE_REPLAY;
     expired = slot_b2.source == SOURCE_REPLAY && slot_b2.expired;
     order_new = is_order && slot_b2.kind == ORDER_NEW;
     order_cancel = is_order && slot_b2.kind == ORDER_CANCEL;
@@ -293,7 +297,7 @@ module dcr_update
     fill_over = open_left[24];
     fill_short = !open_left[24] && open_left[23:0] != 24'd0;
     fill_closes = !fill_short;
-    park_full = 7'(park_occupancy) + 7'(park_insert_valid) >= 7'(PARK_ENTRIES);
+    park_full = 7'(park_occupancy) + 7'(park_count_up) - 7'(park_count_down) >= 7'(PARK_ENTRIES);
     sequence_next = slot_b2.sequence_number + 16'd1;
   end
 
@@ -355,7 +359,7 @@ module dcr_update
         end
       end
     end
-    park = needs_park && !park_full;
+    park = needs_park && (is_replay || !park_full);
   end
 
   // Entry to write back
@@ -453,6 +457,8 @@ module dcr_update
       park_return <= 1'b0;
       park_insert_valid <= 1'b0;
       park_lookup_valid <= 1'b0;
+      park_count_up <= 1'b0;
+      park_count_down <= 1'b0;
       product_valid <= 1'b0;
       product_control <= 1'b0;
     end else begin
@@ -461,6 +467,8 @@ module dcr_update
       park_return <= is_record && park;
       park_insert_valid <= is_record && park;
       park_lookup_valid <= is_record && lookup;
+      park_count_up <= is_record && park && !is_replay;
+      park_count_down <= is_record && is_replay && !park;
       product_valid <= is_record && !park;
       product_control <= is_control;
     end
