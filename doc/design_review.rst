@@ -226,11 +226,13 @@ fixed in the plan.
        ``clk`` link loses hold there; with the derate on the two unshared
        trees the review's sum gave -35 ps at FF before repair.
      - medium
-     - Kept at SS, since release 1.1 left 21.4 ps of hold on these
-       crossings after repair (release-2). The plan states the parting
-       and gives each release's crossing slacks.
-     - Run ``release-6``: crossing slacks at SS, TT and FF, one corner a
-       session; sign-off ``slack``.
+     - Balanced at FF from release 1.2 on, since balanced at SS it came
+       24 ps early at FF in trial ``tree-G``. It then comes late at SS,
+       where the crossings from ``clk_ctl`` to ``clk`` have setup to
+       spare. The plan states the parting (plan, ``clk_ctl``).
+     - Run ``release-8``: ``clk_ctl`` registers at 249.2 ps against
+       237.4 ps for ``clk`` at FF (``scripts/clock_report``); sign-off
+       ``slack`` met at SS, TT and FF in both modes.
    * - 16
      - A scan link between a gated and an ungated cluster shares only
        the root, so the 5% derate on both unshared paths (about 20 ps at

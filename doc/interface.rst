@@ -162,8 +162,8 @@ order that is still parked, or arrives late, is applied to the new one.
 
 Records are processed one at a time in the order in which the engine issues
 them. The issue order is the order of acceptance within one stream. Between
-the streams, and between a stream and a replay, the order is free: a test
-must accept any interleaving, but the result of each record is that of
+the streams, between a stream and a replay, and between two replays, the
+order is free: a test must accept any interleaving, but the result of each record is that of
 applying it to the state left by all records issued before it. The order of
 the delta words is the issue order.
 
@@ -181,14 +181,15 @@ replace                  reserved += price x qty - P x O, then the order
 fill                     reserved -= P x O, filled += p x q, order removed;
                          code 3 if q < O, code 2 if q > O
 partial fill             reserved -= P x min(q, O), filled += p x q,
-                         O -= min(q, O), removed if O becomes 0;
+                         O -= min(q, O), removed if O is then 0;
                          code 2 if q > O
 cancel acknowledgment    reserved -= P x O, order removed
 reject of a new order    reserved -= P x O, order removed
 reject of a cancel       state becomes open, no exposure change; code 9 if
                          the order was not cancel pending
 reject of a replace      applied as a replace to price p and open
-                         quantity q
+                         quantity q, also while cancel pending, which
+                         it leaves pending
 =======================  =================================================
 
 A cancel or replace of an order that is cancel pending has code 9 and no
@@ -201,7 +202,8 @@ Reports and sequences
 Each report carries its order's sequence, counted from 1. A report is applied
 only when its sequence equals the order's next expected sequence, which then
 advances by one. An in-sequence report also advances the sequence when it is
-refused with code 9 or 11, so that later reports are not held up.
+refused with code 9 or 11, so that later reports are not held up. An order
+carries at most 65,535 reports.
 
 A report whose sequence is below the expected one has code 4 and no effect. A
 report of any kind whose sequence is above the expected one, or whose order is
@@ -249,7 +251,7 @@ Registers
 ---------
 
 The registers are in the core domain and are reached through the control
-clock. Addresses are byte addresses. Every access is 32 bits wide. ``wstrb``
+clock. Addresses are byte addresses. Every access is 32 bits wide. Address bits 1:0 are ignored. ``wstrb``
 selects bytes on a write.
 
 =========  ============  ====  ==============================================
@@ -264,13 +266,15 @@ Address    Name          Type  Function
 0x014      REPORTS       RO    execution reports taken
 0x018      DELTAS        RO    delta words sent
 0x01C      MISMATCHES    RO    delta words sent with a code other than 0
-0x020      PARKED        RO    reports parked
+0x020      PARKED        RO    reports parked, each park of a replay
+                                included
 0x024      REPLAYS       RO    replays issued, expired ones included
 0x028      EXPIRED       RO    expired replays issued
 0x02C      OVERFLOWS     RO    reports refused with code 7
 0x1000     EXPOSURE      RO    exposure window, below
 =========  ============  ====  ==============================================
 
+Bits outside the listed fields read as 0, and writes to them are ignored.
 The counters are 32 bits and wrap. A core reset clears them and sets
 ``PARK_AGE`` to 1,024. A write to a read-only register or to an unmapped
 address, and a read of an unmapped address, completes with SLVERR and changes
