@@ -41,6 +41,7 @@
       "+test=axi",
       "+test=full_set",
       "+test=overflow_expiry",
+      "+test=expiry_delay",
       "+test=backpressure",
       "+test=hazards",
       "+test=exposure"

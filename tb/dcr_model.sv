@@ -123,6 +123,7 @@ package dcr_model;
   typedef struct {
     logic [127:0] data;
     longint       accepted;
+    longint       entered;
     longint       hit;
     bit           chain;
   } item_t;
@@ -166,6 +167,8 @@ package dcr_model;
     longint       present;
     int           ambiguous;
     string        last_source;
+    source_t      last_from;
+    item_t        last_item;
 
     // Counters as the registers keep them
     logic [31:0]  orders_taken;
@@ -217,6 +220,7 @@ package dcr_model;
       item_t item;
       item.data = data;
       item.accepted = now;
+      item.entered = now;
       item.hit = 0;
       item.chain = 1'b0;
       order_queue.push_back(item);
@@ -227,6 +231,7 @@ package dcr_model;
       item_t item;
       item.data = data;
       item.accepted = now;
+      item.entered = now;
       item.hit = 0;
       item.chain = 1'b0;
       report_queue.push_back(item);
@@ -246,7 +251,7 @@ package dcr_model;
     endfunction
 
     // Outcome of one record applied to the present state, without changing it
-    function outcome_t evaluate(logic [127:0] data, bit is_order, bit expiry, int extra);
+    function outcome_t evaluate(logic [127:0] data, bit is_order, bit expiry, int extra, bit replay = 1'b0);
       outcome_t    out;
       logic [31:0] key;
       logic [31:0] price;
@@ -350,7 +355,7 @@ package dcr_model;
             code = CODE_STALE;
           else if (expiry)
             gap = 1'b1;
-          else if (occupied() + extra >= PARK_ENTRIES)
+          else if (!replay && occupied() + extra >= PARK_ENTRIES)
             code = CODE_OVERFLOW;
           else
             out.parks = 1'b1;
@@ -410,8 +415,6 @@ package dcr_model;
           endcase
           if (gap && code < CODE_DUPLICATE)
             code = CODE_GAP;
-          if (out.remove)
-            out.lookup = 1'b0;
         end
       end
 
@@ -466,6 +469,7 @@ package dcr_model;
 
       if (out.lookup)
         lookup(out.key, out.entry.next_sequence, chain);
+      park_again();
     endfunction
 
     // Every parked report that waits for this key and sequence moves to the replay list
@@ -478,6 +482,27 @@ package dcr_model;
           parked.delete(i);
           i--;
         end
+    endfunction
+
+    // A replay that finds no order, or one that still expects a lower
+    // sequence, parks again in the entry it holds. Its order cannot come
+    // back while it is owed, so the move can be made as soon as the state
+    // shows it.
+    function void park_again();
+      outcome_t out;
+      for (int i = 0; i < pending.size(); i++) begin
+        out = evaluate(pending[i].data, 1'b0, 1'b0, 0, 1'b1);
+        if (out.parks) begin
+          pending[i].entered = present;
+          pending[i].hit = 0;
+          pending[i].chain = 1'b0;
+          parked.push_back(pending[i]);
+          pending.delete(i);
+          i--;
+          parked_reports++;
+          replays++;
+        end
+      end
     endfunction
 
     function void park(item_t item);
@@ -547,7 +572,7 @@ package dcr_model;
         candidate.source = FROM_REPLAY;
         candidate.index = i;
         candidate.prefix = 0;
-        candidate.outcome = evaluate(pending[i].data, 1'b0, 1'b0, 0);
+        candidate.outcome = evaluate(pending[i].data, 1'b0, 1'b0, 0, 1'b1);
         candidates.push_back(candidate);
       end
 
@@ -626,7 +651,9 @@ package dcr_model;
       end
 
       candidate = candidates[chosen];
-      last_source = $sformatf("%s age %0d", candidate.source.name(), now - candidate_item(candidate).accepted);
+      last_from = candidate.source;
+      last_item = candidate_item(candidate);
+      last_source = $sformatf("%s age %0d", candidate.source.name(), now - last_item.accepted);
       case (candidate.source)
         FROM_ORDER: begin
           void'(order_queue.pop_front());

@@ -7,6 +7,12 @@ module dcr_tb;
   localparam int RESERVED_SLOTS = 6;
   localparam int REFUSAL_REPLAY_LIMIT = 20;
 
+  // Expiry delay past PARK_AGE: the pipeline of a lone report, and one
+  // search for each other entry that can be due ahead of it
+  localparam int EXPIRY_PIPELINE = 38;
+  localparam int EXPIRY_SEARCH = 19;
+  localparam int EXPIRY_LIMIT = EXPIRY_SEARCH * (PARK_ENTRIES - 1) + EXPIRY_PIPELINE;
+
   // Clocks and resets
   real    period_ns;
   logic   clk;
@@ -182,6 +188,11 @@ module dcr_tb;
   longint       first_accept_after_reset;
   bit           watch_first_accept;
   bit           touched_ever[ACCOUNTS];
+  bit           deadline_checking;
+  longint       expiry_delay;
+  longint       expiry_worst;
+  logic [31:0]  watched_key;
+  longint       watched_delay;
 
   always @(core_sample) begin
     string message;
@@ -219,7 +230,19 @@ module dcr_tb;
       last_word_edge = now();
       if (delta_data[127:124] < CODE_DUPLICATE)
         touched_ever[delta_data[119:113]] = 1'b1;
+      if (model.last_from == FROM_EXPIRY) begin
+        expiry_delay = now() - model.last_item.entered - longint'(model.park_age);
+        if (deadline_checking && model.last_item.data[31:0] == watched_key)
+          watched_delay = expiry_delay;
+        if (deadline_checking && expiry_delay > expiry_worst)
+          expiry_worst = expiry_delay;
+        if (deadline_checking && expiry_delay > EXPIRY_LIMIT)
+          fail($sformatf("%s expired %0d cycles after its age, %0d at most",
+                         describe_record(model.last_item.data, 1'b0), expiry_delay, EXPIRY_LIMIT));
+      end
     end
+    if (deadline_checking)
+      check_deadlines();
 
     if (rst_n && order_valid && order_ready) begin
       model.accept_order(order_data, now());
@@ -259,6 +282,19 @@ module dcr_tb;
     end
     reset_previous = rst_n;
   end
+
+  // Every report still parked, or taken and not yet answered, must leave
+  // within EXPIRY_LIMIT cycles of its age
+  task automatic check_deadlines();
+    foreach (model.parked[i])
+      if (now() - model.parked[i].entered - longint'(model.park_age) > EXPIRY_LIMIT)
+        fail($sformatf("%s parked at cycle %0d gave no word %0d cycles after its age",
+                       describe_record(model.parked[i].data, 1'b0), model.parked[i].entered, EXPIRY_LIMIT));
+    foreach (model.report_queue[i])
+      if (now() - model.report_queue[i].entered - longint'(model.park_age) > EXPIRY_LIMIT)
+        fail($sformatf("%s taken at cycle %0d gave no word %0d cycles after its age",
+                       describe_record(model.report_queue[i].data, 1'b0), model.report_queue[i].entered, EXPIRY_LIMIT));
+  endtask
 
   // AXI4-Lite master
 
@@ -770,6 +806,8 @@ module dcr_tb;
   int          generate_sets;
   bit          generate_parking;
   bit          generate_errors;
+  bit          generate_crowding;
+  int          reserve_limit;
   int          pool_target;
   logic [31:0] pool[$];
   int          reserved[logic [31:0]];
@@ -823,32 +861,41 @@ module dcr_tb;
       2: order_offer.push_back(order_record(4'($urandom_range(4, 15)), key, fresh_price(), fresh_quantity(),
                                             7'($urandom()), 1'($urandom())));
       default:
-        if (generate_parking && reserved_total() < RESERVED_SLOTS) begin
-          report_offer.push_back(report_record(REPORT_PARTIAL, key, 16'($urandom_range(1, 5)), fresh_price(),
-                                               fresh_quantity(), 2'd0));
-          reserved[key] = 1;
-        end
+        generate_unknown_report(key);
     endcase
   endfunction
 
-  // Reports that arrive out of sequence: the gap filler comes last, or never
-  function automatic void generate_batch(logic [31:0] key, order_t entry, bit lost);
+  function automatic void generate_unknown_report(logic [31:0] key);
+    if (generate_parking && reserved_total() < reserve_limit) begin
+      report_offer.push_back(report_record(REPORT_PARTIAL, key, 16'($urandom_range(1, 5)), fresh_price(),
+                                           fresh_quantity(), 2'd0));
+      reserved[key] = 1;
+    end
+  endfunction
+
+  // Reports that arrive out of sequence: the gap filler comes last, or
+  // never, or removes the order, so that the reports after it park again
+  function automatic void generate_batch(logic [31:0] key, order_t entry, bit lost, bit closing = 1'b0);
     int          count;
     logic [15:0] sequence_list[$];
     logic [23:0] each;
     logic [15:0] first;
     count = $urandom_range(2, 4);
-    if (entry.open < 24'(2 * count + 2) || reserved_total() + count > RESERVED_SLOTS)
+    if (entry.open < 24'(2 * count + 2) || reserved_total() + count > reserve_limit)
       return;
     each = 24'($urandom_range(1, int'(entry.open) / (count + 1)));
     first = entry.next_sequence;
     for (int i = 1; i < count; i++)
       sequence_list.push_back(first + 16'(i));
     sequence_list.shuffle();
-    if (!lost)
+    if (!lost && !closing)
       sequence_list.push_back(first);
     foreach (sequence_list[i])
       report_offer.push_back(report_record(REPORT_PARTIAL, key, sequence_list[i], fresh_price(), each, 2'd0));
+    if (closing && $urandom_range(0, 1) == 0)
+      report_offer.push_back(report_record(REPORT_FILL, key, first, fresh_price(), entry.open, 2'd0));
+    else if (closing)
+      report_offer.push_back(report_record(REPORT_CANCEL_ACK, key, first, 0, 0, 2'd0));
     reserved[key] = count;
   endfunction
 
@@ -896,6 +943,8 @@ module dcr_tb;
       generate_batch(key, entry, 1'b0);
     else if (roll_value < 63 && generate_parking)
       generate_batch(key, entry, 1'b1);
+    else if (roll_value < 70 && generate_crowding)
+      generate_batch(key, entry, 1'b0, 1'b1);
     else begin
       quantity = $urandom_range(0, 5) == 0 ? entry.open + 24'($urandom_range(0, 50)) :
                  24'($urandom_range(1, entry.open > 4 ? int'(entry.open) / 4 : 1));
@@ -912,6 +961,10 @@ module dcr_tb;
     roll_value = $urandom_range(0, 99);
     if (pool.size() == 0 || pool.size() < pool_target && roll_value < 35) begin
       generate_new_order();
+      return;
+    end
+    if (generate_crowding && roll_value >= 80) begin
+      generate_unknown_report(fresh_key());
       return;
     end
     if (generate_errors && roll_value >= 96) begin
@@ -1037,6 +1090,22 @@ module dcr_tb;
       ready_rate = $urandom_range(0, 3) == 0 ? $urandom_range(0, 30) : $urandom_range(70, 100);
       repeat ($urandom_range(100, 400)) @(posedge clk);
       read_total_later(7'($urandom_range(0, generate_accounts - 1)), 1'($urandom()), 1'($urandom()));
+    end
+    generating = 1'b0;
+    order_rate = 100;
+    report_rate = 100;
+    wait_parked_empty(4000);
+
+    // the buffer crowded past its size, with batches whose gap filler
+    // removes the order, so that replays park again while reports overflow
+    generate_crowding = 1'b1;
+    reserve_limit = 3 * PARK_ENTRIES;
+    generating = 1'b1;
+    for (int step = 0; step < 12; step++) begin
+      order_rate = $urandom_range(50, 100);
+      report_rate = $urandom_range(50, 100);
+      ready_rate = $urandom_range(70, 100);
+      repeat ($urandom_range(100, 400)) @(posedge clk);
     end
     generating = 1'b0;
     order_rate = 100;
@@ -1726,6 +1795,151 @@ module dcr_tb;
     for (int i = 0; i < 40; i++)
       push_report(report_record(REPORT_PARTIAL, fresh_key(), 16'd1, fresh_price(), 24'd1, 2'd0));
     wait_parked_empty(3000);
+
+    // a replay that parks again keeps its entry; the first case waits for
+    // the full buffer to expire at the largest PARK_AGE
+    park_again_episode(4, 1'b1);
+    for (int offset = 1; offset <= 12; offset++)
+      park_again_episode(offset, 1'b0);
+  endtask
+
+  // A full buffer holds report 2 of an order, whose cancel acknowledgment
+  // then removes it and finds report 2. A report of an unknown order taken
+  // offset cycles after the acknowledgment is refused with code 7, and
+  // report 2 parks again and expires as stale.
+  task automatic park_again_episode(int offset, bit expire_at_age);
+    logic [31:0] key;
+    logic [31:0] late_key;
+    logic [31:0] overflows_before;
+    logic [31:0] parked_before;
+    logic [31:0] expired_before;
+    longint      taken;
+    longint      acknowledged;
+
+    set_park_age(16'hFFFF);
+    key = fresh_key();
+    send_expect(order_record(ORDER_NEW, key, 32'd10, 24'd100, 7'd6, 1'b0), 1'b1,
+                delta_word(CODE_APPLIED, 3'd1, 7'd6, 1'b0, 57'd1000, 56'd0));
+    @(posedge clk);
+    for (int i = 0; i < PARK_ENTRIES - 1; i++)
+      push_report(report_record(REPORT_PARTIAL, fresh_key(), 16'd1, fresh_price(), 24'd1, 2'd0));
+    push_report(report_record(REPORT_PARTIAL, key, 16'd2, fresh_price(), 24'd10, 2'd0));
+    wait_quiet(24);
+    check_register(ADDRESS_STATUS, {16'd0, 8'(PARK_ENTRIES), 8'd1}, 32'h0000_FF01);
+
+    // edge 0: the acknowledgment; edge offset: the late report
+    overflows_before = model.overflows;
+    parked_before = model.parked_reports;
+    expired_before = model.expired;
+    late_key = fresh_key();
+    taken = reports_handshaken;
+    push_report(report_record(REPORT_CANCEL_ACK, key, 16'd1, 0, 0, 2'd0));
+    while (reports_handshaken == taken)
+      @(posedge clk);
+    acknowledged = last_accept_edge;
+    repeat (offset - 1)
+      @(posedge clk);
+    push_report(report_record(REPORT_PARTIAL, late_key, 16'd1, fresh_price(), 24'd1, 2'd0));
+    wait_quiet(24);
+    if (last_word != delta_word(CODE_OVERFLOW, 3'd5, 7'd0, 1'b0, 57'd0, {8'd0, 16'd1, late_key}))
+      fail($sformatf("report taken %0d cycles after the acknowledgment (planned %0d) gave %s, expected code 7",
+                     last_accept_edge - acknowledged, offset, describe_word(last_word)));
+    if (model.overflows != overflows_before + 1)
+      fail($sformatf("%0d reports refused with code 7 after the acknowledgment, expected one",
+                     model.overflows - overflows_before));
+    if (model.parked_reports != parked_before + 1 || model.parked.size() != PARK_ENTRIES)
+      fail("report 2 of the removed order did not park again");
+    check_counters();
+
+    if (expire_at_age) begin
+      deadline_checking = 1'b1;
+      expiry_worst = 0;
+      wait_parked_empty(32'hFFFF + EXPIRY_LIMIT + 100);
+      deadline_checking = 1'b0;
+      $display("note: a full buffer at PARK_AGE 65535 expired at most %0d cycles after its age", expiry_worst);
+    end else begin
+      set_park_age(16'd64);
+      wait_parked_empty(3000);
+    end
+    if (model.expired != expired_before + PARK_ENTRIES)
+      fail("the full buffer did not expire as stale");
+    check_counters();
+  endtask
+
+  // One report of an unknown order alone in the buffer gives its stale word
+  // a fixed delay after its age, whatever PARK_AGE is
+  task automatic lone_expiry(logic [15:0] age, output longint delay);
+    logic [31:0] key;
+    longint      taken;
+    longint      words;
+    longint      accepted;
+
+    set_park_age(age);
+    key = fresh_key();
+    taken = reports_handshaken;
+    words = words_seen;
+    push_report(report_record(REPORT_PARTIAL, key, 16'd3, fresh_price(), 24'd1, 2'd0));
+    while (reports_handshaken == taken)
+      @(posedge clk);
+    accepted = last_accept_edge;
+    while (words_seen == words && now() - accepted <= longint'(age) + EXPIRY_LIMIT)
+      @(posedge clk);
+    if (words_seen == words)
+      fail($sformatf("a lone report at PARK_AGE %0d gave no word within %0d cycles", age,
+                     longint'(age) + EXPIRY_LIMIT));
+    if (last_word != delta_word(CODE_STALE, 3'd5, 7'd0, 1'b0, 57'd0, {8'd0, 16'd3, key}))
+      fail($sformatf("a lone report at PARK_AGE %0d gave %s, expected a stale word", age, describe_word(last_word)));
+    delay = last_word_edge - accepted - longint'(age);
+    $display("note: a lone report at PARK_AGE %0d gave its stale word %0d cycles after its age", age, delay);
+    if (delay > EXPIRY_PIPELINE)
+      fail($sformatf("a lone report at PARK_AGE %0d expired %0d cycles after its age, %0d at most", age, delay,
+                     EXPIRY_PIPELINE));
+    wait_quiet(24);
+  endtask
+
+  // One report of a new key every spacing cycles keeps the buffer full, so
+  // that most of them are refused; the one that lands in the highest entry
+  // must still expire in its turn
+  task automatic crowded_expiry(int spacing, int cycles);
+    logic [31:0] key;
+    logic [31:0] expired_before;
+
+    set_park_age(16'(10 * PARK_ENTRIES));
+    expired_before = model.expired;
+    deadline_checking = 1'b1;
+    expiry_worst = 0;
+    watched_delay = -1;
+    @(posedge clk);
+    for (int i = 0; i * spacing < cycles; i++) begin
+      key = fresh_key();
+      if (i == PARK_ENTRIES - 1) begin
+        watched_key = key;
+        push_report(report_record(REPORT_FILL, key, 16'd7, fresh_price(), 24'd5, 2'd0));
+      end else
+        push_report(report_record(REPORT_PARTIAL, key, 16'($urandom_range(1, 4)), fresh_price(), 24'd1, 2'd0));
+      wait_cycles(spacing);
+    end
+    wait_parked_empty(longint'(model.park_age) + EXPIRY_LIMIT + 1000);
+    deadline_checking = 1'b0;
+    if (watched_delay < 0)
+      fail("the report in the highest entry never expired");
+    $display("note: a report every %0d cycles: %0d expired, worst %0d cycles after the age, %0d in the highest entry",
+             spacing, model.expired - expired_before, expiry_worst, watched_delay);
+    check_counters();
+  endtask
+
+  // Expiry at the largest PARK_AGE, and with the buffer kept full
+  task automatic test_expiry_delay();
+    longint low_delay;
+    longint high_delay;
+
+    lone_expiry(16'd100, low_delay);
+    lone_expiry(16'hFFFF, high_delay);
+    if (high_delay != low_delay)
+      fail($sformatf("a lone report expired %0d cycles after PARK_AGE 65535 and %0d after PARK_AGE 100", high_delay,
+                     low_delay));
+    crowded_expiry(4, 20000);
+    crowded_expiry(8, 20000);
   endtask
 
   // Long delta_ready backpressure, and a replay that waits for a credit
@@ -2183,11 +2397,18 @@ module dcr_tb;
     generate_accounts = 16;
     generate_parking = 1'b0;
     generate_errors = 1'b0;
+    generate_crowding = 1'b0;
+    reserve_limit = RESERVED_SLOTS;
     pool_target = 32;
     generate_banks = 8;
     generate_sets = 256;
     for (int i = 0; i < ACCOUNTS; i++)
       touched_ever[i] = 1'b0;
+    deadline_checking = 1'b0;
+    expiry_delay = 0;
+    expiry_worst = 0;
+    watched_key = '0;
+    watched_delay = -1;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2206,6 +2427,7 @@ module dcr_tb;
       "axi": test_axi();
       "full_set": test_full_set();
       "overflow_expiry": test_overflow_expiry();
+      "expiry_delay": test_expiry_delay();
       "backpressure": test_backpressure();
       "hazards": test_hazards();
       "exposure": test_exposure();
