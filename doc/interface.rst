@@ -219,10 +219,16 @@ Replays are issued ahead of both streams.
 The parking buffer holds ``PARK_ENTRIES`` reports (8). A report that must
 park while the buffer is full leaves at once with code 7 and is not applied.
 A parked report that has waited ``PARK_AGE`` cycles without a match expires.
-Expiries are handled one at a time, and each takes about 20 cycles to find
-its lowest sequence, so a report can leave some cycles after its age.
-The buffer then replays the lowest parked sequence of the expired report's
-key, marked as expired. If its order is open and the sequence is above the
+A report that parks again starts its wait again, and one that has waited
+``PARK_AGE`` cycles still expires if ``PARK_AGE`` is then raised. Expiries are handled one at a time,
+the expired reports in turn by their place in the buffer, and each takes 19
+cycles to find its key's lowest parked sequence. The buffer then replays the
+lowest parked sequence of the expired report's key, marked as expired. With
+``delta_ready`` high, a report that is its key's lowest parked sequence
+leaves at most 19 x (``PARK_ENTRIES`` + 1) cycles (171 at 8 entries) after
+it has waited ``PARK_AGE`` cycles, and 38 cycles after when it expires
+alone. A report of the same key that parks while the search runs starts
+the search again and adds to that time. If its order is open and the sequence is above the
 expected one, the report is applied with code 1 and the expected sequence
 becomes its sequence plus one, so a lost report costs one flagged word and the
 order goes on. If the sequence equals the expected one it is applied as
@@ -259,7 +265,9 @@ Address    Name          Type  Function
 =========  ============  ====  ==============================================
 0x000      ID            RO    0x4443_5201
 0x004      STATUS        RO    bit 0: core ready (reset and sweep done);
-                                bits 15:8: parked reports
+                                bits 15:8: parked reports, a replay
+                                included until it is applied or parked
+                                again
 0x008      PARK_AGE      RW    bits 15:0: expiry age in ``clk`` cycles,
                                 1,024 after reset
 0x010      ORDERS        RO    order events taken

@@ -262,9 +262,13 @@ Lookup and replay
 Whenever a record applies to an order or enters a new one, U0 presents a
 lookup of (key, new expected sequence) at E+5, and the park unit compares it
 against every stored entry in that cycle. A hit marks the entry. Marked
-entries are offered to the arbiter one at a time, the lowest-numbered entry
-first. A replay issues ahead of both streams and takes a bank and an output
-credit like a new record. An entry is freed at the edge at which its replay issues.
+entries are offered to the arbiter one at a time, in turn by entry number
+from the one offered last, so that no marked entry waits behind a stream of
+lower ones. A replay issues ahead of both streams and takes a bank and an
+output credit like a new record. Its entry is freed for storage at the edge
+at which it issues, but stays counted as taken until the replay is decided
+at U0 (see Overflow and size). A replay that finds its order removed, or
+its sequence still above the expected one, parks again into a free entry.
 
 The timing closes the race that a plan with a lookup inside U0 would have.
 When report 5 parks at U0 and report 4 of the same order follows one cycle
@@ -278,12 +282,19 @@ Expiry and the gap rule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each entry's age counts ``clk`` cycles from its insert, and a hit stops it.
-An unmarked entry whose age reaches ``PARK_AGE`` (1,024 after reset) starts
-an expiry search. The search takes the expired entry's key, narrows the
-sequences of all entries with that key one bit a cycle, and marks the lowest
-as an expired replay. It takes about 20 cycles and runs for one entry at a
-time. The marked entry can't be picked again, so every report leaves exactly
-once.
+The age is the 16-bit difference from the insert's time stamp, which wraps
+after 65,536 cycles, so an entry's aged flag is held once the age has
+reached ``PARK_AGE`` (1,024 after reset) until the entry is stored again. An
+unmarked aged entry is due and can start an expiry search. The search takes
+the source entry's key, narrows the sequences of all entries with that key
+one bit a cycle, and marks the lowest as an expired replay. It takes 19
+cycles and runs for one entry at a time. The due entries are taken as
+sources in turn by entry number, starting after the last search's source,
+so a due entry starts its search within ``PARK_ENTRIES - 1`` searches of
+others, even while new reports keep refilling the lower entries. A report
+of the source's key that parks during a search restarts it, so that a lower
+sequence that arrives late is not passed over. The marked entry can't be
+picked again, so every report leaves exactly once.
 
 U0 decides the outcome of an expired replay. If the order is open and the
 sequence is above the expected one, the report is applied with code 1 (gap)
@@ -301,10 +312,21 @@ carries the key and sequence for the risk gate.
 Overflow and size
 ~~~~~~~~~~~~~~~~~
 
-U0 counts the buffer as full when the stored entries and the insert presented
-in the same cycle (stored at the next edge) reach ``PARK_ENTRIES``. A report
-that must park then leaves at once with code 7 and is not applied, so a full
-buffer never holds back the streams.
+U0 keeps the count of taken entries. A report that parks takes an entry from
+the cycle in which U0 decides it, and a replay gives its entry back only
+when U0 has decided it and it does not park again. So the count holds every
+stored entry and every replay between its issue and its U0 cycle, and U0
+reads it with the decision of the cycle before, which the count takes in at
+the next edge. U0 counts the buffer as full when that sum reaches
+``PARK_ENTRIES``. A report that must park then leaves at once with code 7 and
+is not applied, so a full buffer never holds back the streams. A replay
+that must park again always parks, into its own entry's place.
+
+The count follows the issue order. A record issued before a replay is
+decided at U0 before it, and sees the replay's entry as taken, as it was in
+the state left by the records issued before that record. The entry's storage
+is freed at issue, and the count guarantees a free entry whenever a replay
+parks again.
 
 ``PARK_ENTRIES`` moves the size of the block most. It is 16 in the plan, and
 8 to 32 are accepted. Each entry costs about 130 flops (the 110-bit report, a
