@@ -96,6 +96,49 @@ modes = ["shift"]
 input_ns = [0.0, 1.000]
 output_ns = [0.0, 1.000]
 
+# The chip joins each M7 strap at its two ends, at the die's north and
+# south edges, since the stack has nothing above M7. VDD strap centres
+# lie at x = 6.544 + 10.8 k um and VSS ones at 6.16 + 10.8 k um (k = 0 to 32).
+[power]
+sources.VDD = [
+  ["M7", 6.544, 0.1], ["M7", 6.544, 180.5], ["M7", 17.344, 0.1], ["M7", 17.344, 180.5],
+  ["M7", 28.144, 0.1], ["M7", 28.144, 180.5], ["M7", 38.944, 0.1], ["M7", 38.944, 180.5],
+  ["M7", 49.744, 0.1], ["M7", 49.744, 180.5], ["M7", 60.544, 0.1], ["M7", 60.544, 180.5],
+  ["M7", 71.344, 0.1], ["M7", 71.344, 180.5], ["M7", 82.144, 0.1], ["M7", 82.144, 180.5],
+  ["M7", 92.944, 0.1], ["M7", 92.944, 180.5], ["M7", 103.744, 0.1], ["M7", 103.744, 180.5],
+  ["M7", 114.544, 0.1], ["M7", 114.544, 180.5], ["M7", 125.344, 0.1], ["M7", 125.344, 180.5],
+  ["M7", 136.144, 0.1], ["M7", 136.144, 180.5], ["M7", 146.944, 0.1], ["M7", 146.944, 180.5],
+  ["M7", 157.744, 0.1], ["M7", 157.744, 180.5], ["M7", 168.544, 0.1], ["M7", 168.544, 180.5],
+  ["M7", 179.344, 0.1], ["M7", 179.344, 180.5], ["M7", 190.144, 0.1], ["M7", 190.144, 180.5],
+  ["M7", 200.944, 0.1], ["M7", 200.944, 180.5], ["M7", 211.744, 0.1], ["M7", 211.744, 180.5],
+  ["M7", 222.544, 0.1], ["M7", 222.544, 180.5], ["M7", 233.344, 0.1], ["M7", 233.344, 180.5],
+  ["M7", 244.144, 0.1], ["M7", 244.144, 180.5], ["M7", 254.944, 0.1], ["M7", 254.944, 180.5],
+  ["M7", 265.744, 0.1], ["M7", 265.744, 180.5], ["M7", 276.544, 0.1], ["M7", 276.544, 180.5],
+  ["M7", 287.344, 0.1], ["M7", 287.344, 180.5], ["M7", 298.144, 0.1], ["M7", 298.144, 180.5],
+  ["M7", 308.944, 0.1], ["M7", 308.944, 180.5], ["M7", 319.744, 0.1], ["M7", 319.744, 180.5],
+  ["M7", 330.544, 0.1], ["M7", 330.544, 180.5], ["M7", 341.344, 0.1], ["M7", 341.344, 180.5],
+  ["M7", 352.144, 0.1], ["M7", 352.144, 180.5],
+]
+sources.VSS = [
+  ["M7", 6.16, 0.1], ["M7", 6.16, 180.5], ["M7", 16.96, 0.1], ["M7", 16.96, 180.5],
+  ["M7", 27.76, 0.1], ["M7", 27.76, 180.5], ["M7", 38.56, 0.1], ["M7", 38.56, 180.5],
+  ["M7", 49.36, 0.1], ["M7", 49.36, 180.5], ["M7", 60.16, 0.1], ["M7", 60.16, 180.5],
+  ["M7", 70.96, 0.1], ["M7", 70.96, 180.5], ["M7", 81.76, 0.1], ["M7", 81.76, 180.5],
+  ["M7", 92.56, 0.1], ["M7", 92.56, 180.5], ["M7", 103.36, 0.1], ["M7", 103.36, 180.5],
+  ["M7", 114.16, 0.1], ["M7", 114.16, 180.5], ["M7", 124.96, 0.1], ["M7", 124.96, 180.5],
+  ["M7", 135.76, 0.1], ["M7", 135.76, 180.5], ["M7", 146.56, 0.1], ["M7", 146.56, 180.5],
+  ["M7", 157.36, 0.1], ["M7", 157.36, 180.5], ["M7", 168.16, 0.1], ["M7", 168.16, 180.5],
+  ["M7", 178.96, 0.1], ["M7", 178.96, 180.5], ["M7", 189.76, 0.1], ["M7", 189.76, 180.5],
+  ["M7", 200.56, 0.1], ["M7", 200.56, 180.5], ["M7", 211.36, 0.1], ["M7", 211.36, 180.5],
+  ["M7", 222.16, 0.1], ["M7", 222.16, 180.5], ["M7", 232.96, 0.1], ["M7", 232.96, 180.5],
+  ["M7", 243.76, 0.1], ["M7", 243.76, 180.5], ["M7", 254.56, 0.1], ["M7", 254.56, 180.5],
+  ["M7", 265.36, 0.1], ["M7", 265.36, 180.5], ["M7", 276.16, 0.1], ["M7", 276.16, 180.5],
+  ["M7", 286.96, 0.1], ["M7", 286.96, 180.5], ["M7", 297.76, 0.1], ["M7", 297.76, 180.5],
+  ["M7", 308.56, 0.1], ["M7", 308.56, 180.5], ["M7", 319.36, 0.1], ["M7", 319.36, 180.5],
+  ["M7", 330.16, 0.1], ["M7", 330.16, 180.5], ["M7", 340.96, 0.1], ["M7", 340.96, 180.5],
+  ["M7", 351.76, 0.1], ["M7", 351.76, 180.5],
+]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
