@@ -221,6 +221,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $out_input connect $previous
     lappend lengths [llength $tile]
 }
+# Buffers that placement's repair put on the old links now drive nothing,
+# or hang behind a lockup latch that went, so they go too, a chain at a
+# time. Clock nets keep their dummy loads.
+set dead_buffers 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} continue
+        set input_net [[$inst findITerm A] getNet]
+        if {$input_net ne "NULL" && [$input_net getSigType] ne "SIGNAL"} continue
+        set output_net [[$inst findITerm Y] getNet]
+        set loads 0
+        if {$output_net ne "NULL"} {
+            set loads [expr {[llength [$output_net getITerms]] - 1 + [llength [$output_net getBTerms]]}]
+        }
+        set driven [expr {$input_net ne "NULL" &&
+            ([llength [$input_net getBTerms]] > 0 || [$input_net getFirstOutput] ne "NULL")}]
+        if {$loads > 0 && $driven} continue
+        odb::dbInst_destroy $inst
+        incr dead_buffers
+        set found 1
+    }
+}
+
 set old_nets 0
 foreach net [$block getNets] {
     if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
@@ -229,7 +255,8 @@ foreach net [$block getNets] {
     }
 }
 puts "scan_order: $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
-    $cluster_links links between clusters, $lockups lockup latches (was $old_lockups), $old_nets empty nets removed"
+    $cluster_links links between clusters, $lockups lockup latches (was $old_lockups), $dead_buffers buffers left without\
+    load or driver and $old_nets empty nets removed"
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     error "scan_order: chains differ by more than one flop"
 }
