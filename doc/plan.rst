@@ -928,7 +928,9 @@ them in 106 leaf groups):
   76 and the port pins that need one at FF from 172 to 64, but these
   groups lean on wire more than on cells, so at SS they fell below every
   other group, and the tree stage's skew rose to 43.6 / 33.2 / 28.2 ps;
-  global route then overflowed at two gcells and stopped;
+  the global route stage then stopped on two gcells of its router's
+  congestion report, a gate that from release 1.3 on leaves such gcells to
+  the router's own per-layer verdict (run ``release-9``);
 * the registers' mean (lead 7 / 3 / 7 ps, trial ``tree-J``): skew 31.1 /
   21.2 / 19.9 ps, within the target, and flop D cells 160 against 173.
 
@@ -1060,10 +1062,12 @@ edge.
 Power grid
 ----------
 
-The chip grid reaches the block as M7 strap pins, and sign-off's IR analysis
-feeds each rail from them. The limit is 3% of the 0.7 V supply, 21 mV, on
-each rail, and it covers the chip grid's own drop to the pins as well as
-ours, so we keep the block well under it.
+The chip grid reaches the block as M7 strap pins. The stack has no metal
+above M7, so the chip can join a strap only at its ends, and the straps run
+to the north and south edges for that. Sign-off's IR analysis feeds each
+rail at those ends, 66 points. The limit is 3% of the 0.7 V supply, 21 mV,
+on each rail, and it covers the chip grid's own drop to the strap ends as
+well as ours.
 
 The current is set by the SRAMs. Sign-off's IR analysis loads each register
 file with 6.8 mW and each way with 5.6 mW on the workload, more than the
@@ -1125,10 +1129,24 @@ check               2.20%         2.09%
 ==================  ============  ============
 
 The worst cells are clock buffers at the end of the rows west of a
-register file (x = 251 um), where the rails reach one M5 strap only. The
-block takes 2.2% of the 3%, which leaves 0.8%, about 5.6 mV, for the chip
-grid's drop to the M7 pins. The chip grid has no metal above M7, so it
-joins the block's straps at their ends on the north and south edges.
+register file (x = 251 um), where the rails reach one M5 strap only.
+
+Those figures hold every point of the M7 pins at the supply. Fed only at
+the strap ends, the current has to run along the straps, up to 90 um, and
+the drop along a strap with an even load grows with the square of the
+length between feeds. Each 0.288 um strap has about 1.4 ohm/um and carries
+about 6.3 mA, which gives close to 190 mV at mid-length by hand. Sign-off's
+check on release-9's layout gives 179 mV on VDD and 169 mV on VSS (25.6%
+and 24.1%), worst at the register files. Run ``ir-3`` drew heavier grids
+over that layout: M7 straps of the widest legal width, 0.544 um, twice as
+many, gave 9.3% and 8.9%; M7 almost wholly given to the grid, with M5
+straps of 0.984 um at 5.4 um, gave 3.04% and 2.93%, with no M7 left for
+signals and nothing of the 3% left for the chip. With feeds at the strap
+ends alone the target cannot be met on this stack, so it stays open. To
+meet it the block needs feeds along every strap at most about 30 um apart,
+which takes a supply layer above M7 (integration notes, Supply pins and IR
+drop). The release keeps the grid above, which leaves M7 to the signals
+that need it.
 
 Floorplan
 ---------
