@@ -36,9 +36,12 @@ against every record that could have produced it:
 The record whose predicted word equals the observed word is applied, and the
 run fails when none does. The random traffic is built so that at most one
 candidate can match. A record of an order is only offered once every earlier
-record of that order has been answered, every fill has its own price, and no
-more than six parking entries are spoken for at a time, so the buffer never
-fills by accident.
+record of that order has been answered, and every fill has its own price.
+In the first phase of a random run no more than six parking entries are
+spoken for at a time, so the buffer never fills by accident. A second,
+crowded phase lets the buffer fill past its size, and ends some batches
+with a fill or cancel acknowledgment that removes the order, so that its
+replays park again.
 
 Three counters depend on timing that the specification leaves open. When a report of an order is taken
 while a record of the same order from the other stream or a replay is still
@@ -91,7 +94,7 @@ Runs
 ----
 
 ``signoff run signoff/dcr_engine.toml --only bench`` builds the bench with
-Verilator and runs the eleven entries of ``design.json``. The rows of the
+Verilator and runs the twelve entries of ``design.json``. The rows of the
 design review are those of the review table in the design review document.
 
 .. list-table::
@@ -121,7 +124,8 @@ design review are those of the review table in the design review document.
        unknown orders, with random offer rates and ``delta_ready``, and
        ``PARK_AGE`` 400. Exposure totals are read while records flow. Seed 2
        crowds the orders into two banks of 16 sets, so that records meet in
-       one set and one bank most of the time.
+       one set and one bank most of the time. A crowded phase follows, in
+       which the buffer overflows and replays park again.
      - 2, 9, 11
    * - ``+test=core_reset``
      - Three times ``rst_n`` falls in mid-traffic while ``rst_ctl_n`` stays
@@ -192,8 +196,23 @@ design review are those of the review table in the design review document.
        reports of unknown orders overflows the buffer while it drains.
        A report parked behind a refused in-sequence report must give its
        word within 20 cycles of the refusal's word, far inside ``PARK_AGE``,
-       so a refusal that does not search the buffer fails.
+       so a refusal that does not search the buffer fails. Then, with the
+       buffer full and report 2 of an order among the eight, the order's
+       cancel acknowledgment removes it and marks report 2, and a report of
+       an unknown order taken 4 cycles later, ahead of report 2's replay,
+       must leave with code 7, while report 2 parks again. The full buffer
+       then expires at ``PARK_AGE`` 65,535. The late report is swept from 1
+       to 12 cycles after the acknowledgment.
      - 2, 9, and the findings of the message and pipeline models
+   * - ``+test=expiry_delay``
+     - A lone report of an unknown order at ``PARK_AGE`` 100 and at 65,535
+       must give its stale word 38 cycles after its age at both. Then a
+       report of a new unknown key every 4 cycles for 20,000 cycles, and
+       every 8, keep the buffer full with ``PARK_AGE`` 80. In these streams,
+       and while the full buffer of ``+test=overflow_expiry`` expires at
+       ``PARK_AGE`` 65,535, each stale word and each report still waiting
+       is held to 19 x (``PARK_ENTRIES`` + 1) cycles past its age.
+     - 
    * - ``+test=backpressure``
      - Random traffic with ``delta_ready`` low for 100 to 500 cycles at a
        time. Then twelve episodes with ``PARK_AGE`` 24 and ``delta_ready``
@@ -344,6 +363,44 @@ reads of its bank for the full two cycles that the model found, or the RTL's
 write path lands earlier than the model's and the sixth entry is never
 needed. Neither has been shown yet.
 
+Parking-buffer faults
+---------------------
+
+Three faults of the parking buffer were mended in 5eaaf3c, and each has a
+directed case that fails on the RTL before the mend (2574a12) and passes
+after it. The bench and model of 56950e0 were run on both with Verilator as
+sign-off builds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 40
+
+   * - Fault
+     - Case
+     - Result before the mend
+   * - A replay's entry was free for records issued ahead of it
+     - ``+test=overflow_expiry``, the late report 4 cycles after the
+       acknowledgment; the crowded phase of ``+test=random``
+     - A code 7 word for report 2 that no record gives. Seeds 1 to 12 of
+       the crowded phase fail within about 40 to 1,800 cycles
+   * - The age wrapped past an expiry at ``PARK_AGE`` 65,518 and above
+     - ``+test=expiry_delay``, a lone report at ``PARK_AGE`` 65,535; the
+       full buffer of ``+test=overflow_expiry``
+     - No word within 65,733 cycles; a report parked at cycle 7,705 gave no
+       word within 198 cycles of its age
+   * - A high entry could wait without bound for its expiry
+     - ``+test=expiry_delay``, a report every 4 and every 8 cycles
+     - A report parked at cycle 310 gave no word within 198 cycles of its
+       age
+
+The full-buffer and stream cases fail behind the earlier steps of their
+runs on the RTL before the mend, so they were also run alone there. On the
+mended RTL the worst delays past the age are 38 cycles for a lone report,
+143 with a report every 4 cycles, 115 every 8, and 146 for the full buffer
+at ``PARK_AGE`` 65,535 (the model times report 2's park again a few cycles
+late), against the bound of 171. The cases before the mend were run with a looser
+limit of 198 cycles, which they missed all the same.
+
 Limits
 ------
 
@@ -351,19 +408,37 @@ Some behaviour is left unchecked, because the specification gives no figure
 or leaves the outcome open.
 
 * An expiry is checked not to come before ``PARK_AGE`` cycles, and every
-  parked report must have left by the end of the run, but there is no upper
-  bound on when it leaves. Expiries of several reports that age together
-  leave one after another.
+  parked report must have left by the end of the run. The upper bound of
+  the interface specification is applied only in ``+test=expiry_delay``
+  and in the full buffer's expiry at ``PARK_AGE`` 65,535, and ``PARK_AGE``
+  from 65,518 to 65,534 is not run, since each value costs another wait
+  of 65,536 cycles.
+* The expiry search picks its source and lowest sequence before the
+  replay issues. A report of the same key taken a few cycles before the
+  expired replay issues, once the search has ended, is issued ahead of it
+  but is not among the candidates, so a higher sequence can be replayed
+  with code 1 and the lower one later leave with code 4. A probe outside
+  the bench showed it (``PARK_AGE`` 100, report 5 of an order that expects
+  1, then report 3 taken 120 to 126 cycles later). Under the issue-order
+  rule report 3 is the lowest parked sequence when the replay issues, so
+  this is a listed fault of the RTL, with no run in the bench. The model
+  too ignores queued reports that park when it picks the lowest sequence.
+  The search's restart on a report that parks during it is not reached by
+  any run (``rtl/dcr_park.sv`` lines 235 and 236).
 * A total read while records flow must have been held at or after the read,
   but no later bound is applied.
 * Register bits outside the named fields of ``STATUS`` and ``PARK_AGE`` are
-  not compared.
+  not compared, although the interface specification states that they read
+  as 0.
 * The traffic avoids cases whose outcome the specification does not settle:
   a report parked behind a report that closes its order (whether the
   search then replays it to park again), a report of an unknown kind that
   would park, and an expired replay that would be refused with code 9 or 11.
-* ``PARK_ENTRIES`` is only run at its default of 8, since a run may not
-  override parameters, and ``scan_en`` stays low.
+* ``PARK_ENTRIES`` is only run at its default of 8 in sign-off, since a run
+  may not override parameters, and ``scan_en`` stays low. A build of the
+  bench with ``PARK_ENTRIES`` at 32 outside sign-off passed all twelve runs
+  on the mended parking buffer (5eaaf3c), and failed the capacity and
+  expiry steps on the one before (2574a12).
 * The three cases above are now settled in the interface specification (a
   report of any kind parks when ahead, removing an order searches the
   buffer, and the gap code stands over a refusal), but the traffic does not
@@ -371,8 +446,6 @@ or leaves the outcome open.
 * A write buffer one entry shorter than the bank credits was not caught by
   any run. It may be unreachable, since the credits bound the writes in
   flight, but no proof of that is made here beyond the pipeline model.
-* Random traffic keeps at most six parking entries in use, so a full buffer
-  is only reached in the directed runs.
 * Only reads are cut off by a control reset. Whether a cut-off write to
   ``PARK_AGE`` takes effect is not settled in the interface specification.
 * Power is taken over the whole workload run, with its preload, drain and
@@ -392,7 +465,10 @@ replayed, and the specification leaves the order between replays free, so no
 check at the ports can tell the two apart. Both stay listed survivors. With
 the reset and refusal checks of this testbench, the same draw caught 100% and
 95% (``signoff run ... --only mutants``), and only the ``EXPIRED`` bit
-survives. Earlier survivors (the lowest-sequence expiry pick, a
+survives. With the mended parking buffer (5eaaf3c) and the bench of
+56950e0 the draw caught 30 of 30 and 19 of 20 in control logic, the
+``EXPIRED`` bit again the survivor, and all six mutants drawn in the
+parking buffer were caught. Earlier survivors (the lowest-sequence expiry pick, a
 write response held against a slow ``bready``, a parked report that a search
 had found) each got a directed check.
 
@@ -403,6 +479,10 @@ Sign-off's coverage check runs in CI since f93b9ac. At the frozen RTL
 (a841575) the eleven runs reach 99.7% of lines (777 of 779) and 99.6% of
 branches (277 of 278); the lines and branch not reached are at
 ``rtl/dcr_park.sv`` 206 and 207 (run ``release-1``).
+With the mended parking buffer (5eaaf3c) and the bench of 56950e0, the
+twelve runs reach 99.75% of lines (798 of 800) and 99.65% of branches (284
+of 285). The lines not reached are the expiry search's restart,
+``rtl/dcr_park.sv`` 235 and 236.
 
 In run ``release-1`` every bench run passed on the synthesised and on the
 final netlist, from three random starts and from all ones (sign-off's
