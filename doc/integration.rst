@@ -10,13 +10,14 @@ drop-copy reconciliation engine*, and how the block is built in *Drop-copy
 reconciliation engine*.
 
 Every figure names the run that made it. The views and figures of
-release 1.2 come from run ``release-8``, a ``make signoff`` from a clean
-clone. Its stages up to detailed route were built at commit 3ce7f80 and the
-routed ECO onward at commit e5299b4, and every stage before the ECO had the
-same inputs at both commits. Release 1.2 keeps the die, pins, grid, ports
-and RTL (a841575) of release 1.1. Its clock tree is rebuilt (*Drop-copy
-reconciliation engine*, Tree plan), so the clock and crossing figures of
-release 1.1 and earlier no longer hold, and none of them is used here.
+release 1.3 come from run ``release-10``, a ``make signoff`` from a clean
+clone of commit ef61c99. Release 1.3 keeps the die, pins, ports and
+clock structure of release 1.2. Its RTL (5eaaf3c) mends three faults of
+the parking buffer, which change nothing at the ports but what the
+interface specification states, and its M7 supply straps now run to the
+north and south edges. The block is not signed off: the static IR drop,
+fed where the chip can join the straps, misses its limit (see Supply pins
+and IR drop).
 
 Outline
 -------
@@ -30,7 +31,7 @@ outline.
 
 The 16 order-table SRAMs stand in a row along the north edge, and the logic and
 the four exposure register files fill the southern 88 um. The abstract blocks
-M1 to M7 from (0, 0) to (359.1, 178.479), so the chip routes nothing across the
+M1 to M7 from (0, 0) to (359.1, 180.63), so the chip routes nothing across the
 block, and the stack has no layer above M7. The GDS holds the SRAMs as empty
 cells, since the kit's ``fakeram_256x128`` and ``fakeregfile_128x64`` have no
 layout.
@@ -39,7 +40,7 @@ Signal pins
 -----------
 
 Signal pins stand on two edges only. Coordinates are pin centres in um from
-the lower left corner of the die (run ``release-8``, read from the abstract,
+the lower left corner of the die (run ``release-10``, read from the abstract,
 whose pins match the final database).
 
 =====  =====  ================  ========  =====  =========================
@@ -104,40 +105,54 @@ Supply pins and IR drop
 -----------------------
 
 ``VDD`` and ``VSS`` are the block's M7 grid straps, brought out as pins.
-Each rail has 33 shapes, 0.288 um wide, running north-south over the whole
-core from y = 2.151 to 178.479 um at a pitch of 10.8 um. ``VDD`` lies at
+Each rail has 33 straps, 0.288 um wide, running north-south over the whole
+die from y = 0 to 180.63 um at a pitch of 10.8 um. ``VDD`` lies at
 x = 6.4 + k x 10.8 um (k = 0 to 32, left edges), and each ``VSS`` strap lies
 0.384 um west of its ``VDD`` strap. The pitch is set so that every SRAM,
 the 8.36 um register files included, has a pair of straps over it
 (specification, Power grid).
 
-The stack has nothing above M7, so the chip grid joins these straps on M7 at
-their ends. Every strap reaches y = 178.479, 2.15 um inside the north edge,
-and y = 2.151 at the south, where the block abuts the message router.
+The stack has nothing above M7, and the abstract blocks M1 to M7 over the
+whole block, so the chip can join a strap only at its ends, where it meets
+the north and the south edge. The south edge abuts the message router, so
+the south ends are reached only through a grid that crosses that edge,
+such as the router's own straps on the same x positions.
 
 The limit is 3% of the 0.7 V supply, 21 mV, on each rail, and the block's
 drop and the chip grid's drop add. Sign-off's ``ir`` check (static, on the
-workload's power at TT) holds every M7 pin shape at the supply along its
-whole length. Its figure therefore contains the drop from the M7 pins down
-to the cells and macros (the vias, the M6 and M5 straps, the macros' M4
-stripes and the rails), and nothing of the chip grid or of the drop along
-the M7 pins themselves. The chip must keep its own drop to every point of
-the M7 pins within what the block's figure leaves of the 21 mV.
+workload's power at TT) feeds each rail at the two ends of each of its
+straps, 66 points, held at the supply. Its figure is the block's drop from
+the strap ends to the cells and macros, and leaves out the chip's drop to
+those points.
 
-==============================  ================  ================  =========
-Figure                          ``VDD``           ``VSS``           Run
-==============================  ================  ================  =========
-limit                           21 mV (3%)        21 mV (3%)
-block, sign-off ``ir``          15.24 mV (2.18%)  11.45 mV (1.64%)  release-8
-left for the chip to the pins   5.76 mV (0.82%)   9.55 mV (1.36%)   release-8
-==============================  ================  ================  =========
+==========================================  ================  ================  =========
+Figure                                      ``VDD``           ``VSS``           Run
+==========================================  ================  ================  =========
+limit, shared with the chip                 21 mV (3%)        21 mV (3%)
+block, fed at both ends of every strap      179 mV (25.6%)    169 mV (24.1%)    release-9
+block, fed at the north ends only           277 mV (39.5%)    258 mV (36.9%)    ir-3
+block, every point of the M7 pins held      13.7 mV (1.95%)   15.8 mV (2.26%)   ir-3
+==========================================  ================  ================  =========
 
-The block drew 144.6 mW at TT on the workload (run ``release-8``), about
-207 mA a rail, of which 117.4 mW is taken by the SRAMs and register files.
-The worst nodes are two clock buffers at the row ends beside the register
-files, at (251.1, 53.7) um for ``VDD`` and (251.1, 53.5) um for ``VSS``.
-The macro power rests on the kit's typical-only SRAM views and is an
-estimate.
+The block misses the limit by far. Its current, about 207 mA a rail, has
+to run up to 90 um along the straps to reach an end, and the drop along a
+strap grows with the square of the length between feeds. The grids tried
+in run ``ir-3`` show that no grid on M1 to M7 meets 3% with feeds at the
+strap ends alone: M7 straps of the widest legal width, twice as many, gave
+9.3%, and M7 given almost wholly to the grid with M5 straps of 0.984 um
+gave 3.04% for the block alone. To meet the limit the block needs supply
+feeds along every strap at most about 30 um apart, from a supply layer
+above M7 such as a bump or redistribution layer, which the seven-layer
+stack removes. The last row shows what the block's grid itself adds once
+the straps are fed along their length. This stays open in the block's
+sign-off.
+
+The block drew 144.6 mW at TT on the workload (run ``release-9``), about
+207 mA a rail, of which about 117 mW is taken by the SRAMs and register
+files. The worst nodes are at the register files, at (231.8, 67.0) um for
+``VDD`` and (256.9, 66.6) um for ``VSS``. The macro power rests on the
+kit's typical-only SRAM views and is an estimate, and so is every drop
+above.
 
 Clocks
 ------
@@ -155,28 +170,28 @@ Insertion delay
 ~~~~~~~~~~~~~~~
 
 The table gives the arrival of the rising edge from the clock pin to the
-clock pins of the registers (11,724 on ``clk`` with the three lockup
+clock pins of the registers (11,735 on ``clk`` with the five lockup
 latches, 100 on ``clk_ctl``), of the 16 order-table ways and of the four
 register files (write and read clock), on the final database of run
-``release-8`` with its extracted parasitics and the functional constraints,
+``release-10`` with its extracted parasitics and the functional constraints,
 one corner's Liberty a session. Each value lies midway between the early and
 late arrival under the 5% derates.
 
 ======  ===========  ==============  ========  =========  ========
 Corner  Clock        Sinks           Min (ps)  Mean (ps)  Max (ps)
 ======  ===========  ==============  ========  =========  ========
-SS      ``clk``      registers       346.7     372.8      395.1
-SS      ``clk``      ways            311.4     334.0      353.1
-SS      ``clk``      register files  375.9     380.3      385.7
-SS      ``clk_ctl``  registers       419.6     426.0      429.3
-TT      ``clk``      registers       271.8     285.9      300.7
-TT      ``clk``      ways            241.4     261.9      279.6
-TT      ``clk``      register files  287.1     290.9      294.4
-TT      ``clk_ctl``  registers       310.5     314.1      316.6
-FF      ``clk``      registers       227.0     237.4      251.0
-FF      ``clk``      ways            202.6     222.1      239.0
-FF      ``clk``      register files  238.1     241.6      243.7
-FF      ``clk_ctl``  registers       246.3     249.2      251.4
+SS      ``clk``      registers       339.5     361.5      384.1
+SS      ``clk``      ways            308.2     320.9      330.2
+SS      ``clk``      register files  368.0     373.5      379.5
+SS      ``clk_ctl``  registers       407.7     410.8      415.2
+TT      ``clk``      registers       263.2     277.0      297.4
+TT      ``clk``      ways            240.2     251.3      261.1
+TT      ``clk``      register files  279.5     283.6      289.1
+TT      ``clk_ctl``  registers       300.7     303.2      306.5
+FF      ``clk``      registers       217.9     229.8      247.5
+FF      ``clk``      ways            202.7     212.9      223.2
+FF      ``clk``      register files  230.5     233.5      238.7
+FF      ``clk_ctl``  registers       238.5     240.7      243.3
 ======  ===========  ==============  ========  =========  ========
 
 When the chip balances its clock trees, each clock pin of the block is a sink
@@ -191,7 +206,7 @@ Skew between the clocks
 
 Inside the block the ``clk_ctl`` tree is delayed at its root to the mean of
 the ``clk`` registers at FF (specification, ``clk_ctl``). Its mean still
-comes 12 ps after the ``clk`` mean at FF and 53 ps after it at SS, and that
+comes 11 ps after the ``clk`` mean at FF and 49 ps after it at SS, and that
 is timed like any skew. What the chip adds between the two pins comes out of
 the slack of the paths that cross between the clocks. A ``clk_ctl`` edge
 that comes late takes from the hold slack of the paths from ``clk`` to
@@ -201,15 +216,15 @@ that comes late takes from the hold slack of the paths from ``clk`` to
 Corner  ``clk`` to ``clk_ctl``     ``clk_ctl`` to ``clk``     Run
         setup / hold slack         setup / hold slack
 ======  =========================  =========================  =========
-SS      291.6 / 10.3 ps            95.9 / 98.4 ps             release-8
-TT      351.9 / 7.1 ps             359.5 / 51.1 ps            release-8
-FF      384.2 / 10.6 ps            426.9 / 23.0 ps            release-8
+SS      283.8 / 24.0 ps            159.4 / 107.3 ps           release-10
+TT      347.5 / 17.3 ps            343.6 / 55.6 ps            release-10
+FF      381.2 / 18.3 ps            411.3 / 22.5 ps            release-10
 ======  =========================  =========================  =========
 
 The chip clock unit must therefore deliver the ``clk_ctl`` edge at most
-7.1 ps after and at most 23.0 ps before the ``clk`` edge at the block's
-pins, at every corner, and at most 95.9 ps after it for setup at SS (run
-``release-8``). The window comes on top of the 8 ps of hold uncertainty
+17.3 ps after and at most 22.5 ps before the ``clk`` edge at the block's
+pins, at every corner, and at most 159.4 ps after it for setup at SS (run
+``release-10``). The window comes on top of the 8 ps of hold uncertainty
 that the constraints already take. Its late side is far narrower than in
 release 1.1, because the ``clk_ctl`` registers now come after the ``clk``
 registers at every corner and the paths from ``clk`` to ``clk_ctl`` start
@@ -256,9 +271,8 @@ within 350 ps after ``clk``: with 500 ps for the outputs and 33 ps of
 uncertainty, 228 ps remain for the route from the west edge to
 ``report_ready``. For ``rst_ctl_n`` the same sum leaves 189 ps to the AXI
 ready outputs. The Liberty views carry these as combinational arcs. In run
-``release-8`` the path from ``rst_n`` to ``report_ready`` had +9.1 ps at SS,
-the block's worst setup slack, and the one from ``rst_ctl_n`` to
-``axi_wready`` had +24.1 ps.
+``release-10`` every reset path to a ready output met setup at SS, where
+the block's worst setup slack was +18.6 ps (``runs/release-10-paths.txt``).
 
 Port budgets
 ------------
@@ -291,10 +305,10 @@ Ports                              Dir  Clock        func (ps)    shift (ps)
 In ``func`` the clocks run at 1,111 and 2,222 ps and ``scan_en`` is held
 low. In ``shift`` both clocks are the 5,000 ps test clock, and the stream
 and AXI ports keep their functional budgets, since the paths of the
-neighbouring blocks do not scale with the test clock. In run ``release-8``
+neighbouring blocks do not scale with the test clock. In run ``release-10``
 every path met setup and hold at SS, TT and FF in both modes, and the port
-registers lay within 22.4 ps of the mean arrival of ``clk`` at SS (55.6 ps
-allowed) and within 6.3 ps of that of ``clk_ctl`` (111.1 ps allowed).
+registers lay within 25.6 ps of the mean arrival of ``clk`` at SS (55.6 ps
+allowed) and within 3.6 ps of that of ``clk_ctl`` (111.1 ps allowed).
 
 Scan
 ----
@@ -302,22 +316,22 @@ Scan
 Every flop is a scan flop, in 16 chains balanced to within one flop. Chain n
 runs from ``scan_in[n]`` to ``scan_out[n]``, through one buffer at each port
 (``BUFx2``, or ``BUFx3`` and ``BUFx4`` at six ``scan_in`` ports). The chains
-hold 11,821 flops (11,721 on ``clk`` and 100 on ``clk_ctl``), 738 or 739
-each (run ``release-8``). Each chain takes one of 16 tiles of the core and
+hold 11,830 flops (11,730 on ``clk`` and 100 on ``clk_ctl``), 739 or 740
+each (run ``release-10``). Each chain takes one of 16 tiles of the core and
 runs through its leaf clusters from the latest-clocked to the earliest
 (specification, Test), so the order of the flops in a chain follows the tree
 and not the hierarchy. The final netlist gives the order.
 
-Three lockup latches (``scan_lockup0`` to ``scan_lockup2``, ``DLLx1`` on
-``clk``) stand where three chains pass from the ``clk`` flops to the
-``clk_ctl`` flops, which come last in their chain (run ``release-8``). A
+Five lockup latches (``scan_lockup0`` to ``scan_lockup4``, ``DLLx1`` on
+``clk``) stand where five chains pass from the ``clk`` flops to the
+``clk_ctl`` flops, which come last in their chain (run ``release-10``). A
 latch is open while ``clk`` is low, so the bit reaches the ``clk_ctl`` side
 half a cycle late and the skew between the trees cannot race it.
 
 In shift mode ``scan_en`` is 1 and both clock pins carry the 200 MHz test
-clock, so a load of 739 bits takes 3.7 us. The ``SDFH`` flops pass data on
+clock, so a load of 740 bits takes 3.7 us. The ``SDFH`` flops pass data on
 QN, so the data inverts at every flop: a chain of 739 returns its input
-inverted and a chain of 738 returns it true. No tester figure is given for
+inverted and a chain of 740 returns it true. No tester figure is given for
 the scan ports, so half of the 5,000 ps period goes outside the block at
 each end (2,500 ps on ``scan_en``, ``scan_in`` and ``scan_out``). In
 functional mode ``scan_en`` must be low. It changes only between shift and
@@ -325,7 +339,7 @@ capture, and its budget of 0 ps gives the whole ``clk`` cycle to its tree,
 which reaches every flop and clock gate. Capture is not constrained as a
 mode of its own and is covered by ``func`` at up to 900 MHz.
 
-In run ``release-8`` shift setup had +1,945 ps at SS, and the scan shift
+In run ``release-10`` shift setup had +1,966 ps at SS, and the scan shift
 simulation of the final netlist passed every chain.
 
 Hand-off files
@@ -356,7 +370,7 @@ File                      Contents
 The Liberty views are written without the input drivers, which the timing
 model would otherwise count into every arc. Inputs that drive no load in the
 netlist (``order_data[127:100]``, ``report_data[127:110]`` and 22 AXI
-inputs) have no setup or hold check in them. In run ``release-8`` the views
+inputs) have no setup or hold check in them. In run ``release-10`` the views
 were read back against the final database and passed all 18 checks, and each
 SDC read alone on the netlist and SPEF gave the same worst slacks at SS as
 the session that wrote it. The SRAM views of the kit are typical-only, so
@@ -366,27 +380,20 @@ estimate.
 Open items
 ----------
 
-Release 1.2 is signed off in run ``release-8``, with ``signoff/pending``
-empty. Sign-off's verdict was SIGNOFF PASS with 27 checks passing, and lock,
-frozen, antenna, rebuilt, levels, faults and record not applicable. The
-``lock`` check did not apply only because that clone had no lock folder
-beside it. The release run, under the release bars from a clone of the
-same commit with the lock folder beside it, passed all 29 checks, ``lock``
-included (release record *Release 1.2*). Setup is met at SS, TT and FF in both modes with at least +9.1, +56.4
-and +84.1 ps, and hold with at least +10.3, +7.1 and +4.5 ps.
+Release 1.3 is not signed off. In run ``release-10`` sign-off's verdict
+was SIGNOFF OPEN: 27 checks passed, ``ir`` is open in ``signoff/pending``,
+and frozen, antenna, rebuilt, levels, faults and record did not apply.
+Setup is met at SS, TT and FF in both modes with at least +18.6, +74.7 and
++99.1 ps, and hold with at least +24.0, +8.8 and +3.2 ps.
 
 =================  =============================  ===========================
 Item               Figure                         What it moves for the chip
 =================  =============================  ===========================
-clock skew         48.5 / 28.9 / 24.0 ps at SS /  nothing outside the block;
-                   TT / FF over 11,724 registers  hold inside is met by
+static IR drop     25.6% on VDD, 24.1% on VSS,    the chip must feed every M7
+                   fed at the strap ends (run     strap along its length, at
+                   ``release-10``)                most about 30 um apart
+clock skew         44.6 / 34.3 / 29.6 ps at SS /  nothing outside the block;
+                   TT / FF over 11,735 registers  hold inside is met by
                    against the plan's 35 / 25 /   repair
-                   20 ps (run ``release-8``),
-                   met at the tree stage with
-                   32.6 / 19.3 / 18.0 ps on
-                   placement estimates
-rebuild            a second build from a clean    the views handed over are
-                   clone (run ``gr-8``) gave      release-8's, and a rebuild
-                   every stage database equal     gives the same
-                   to release-8's
+                   20 ps (run ``release-10``)
 =================  =============================  ===========================

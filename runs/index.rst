@@ -58,6 +58,9 @@ rebuild-1.1       a841575  final  +2.7      0.0       +3.3   0         n/m     n
 clock-eco-1       a841575  route  -6.4      -6.4      -10.5  n/m       n/m     n/m     n/m
 clock-eco-2       a841575  final  +9.1      0.0       +5.8   0         n/m     n/m     n/m
 clock-eco-3       a841575  route  +1.9      0.0       -13.0  n/m       1,384   n/m     n/m
+release-9         5eaaf3c  final  +7.8      0.0       +3.3   0         0       68,992  n/m
+ir-3              5eaaf3c  final  n/a       n/a       n/a    n/a       n/a     n/a     n/a
+release-10        5eaaf3c  final  +18.6     0.0       +3.2   0         0       69,096  n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -162,3 +165,14 @@ final database, which left the skew at 42.6 / 27.4 / 24.0 ps; and one
 routed and extracted round of 188 pads, whose route ended with 1,384
 markers and whose skew rose to 50.2 / 32.3 / 27.9 ps (its row is that
 round's extraction).
+
+release-9 is the first closing run of release 1.3, with the mended parking
+buffer (RTL 5eaaf3c). Its global route stopped once on the project's gate
+on two gcells that the router's congestion report listed while its final
+table gave 0 overflow on every layer, and went on from 70db043, which
+reads the router's own verdict. Its sign-off failed on three repair
+buffers that the tree stage's scan stitch left undriven (``release-9.rst``);
+the hold column is sign-off's at FF. ir-3 judged the static IR drop on its
+final database, fed at the strap ends, with the release grid and two
+heavier ones (``ir-3.rst``). release-10 is the closing run of release 1.3
+(``release-10.rst``, ``release-1.3.rst``).

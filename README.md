@@ -4,32 +4,40 @@ The drop-copy reconciliation engine keeps each account's reserved and filled not
 
 The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 to M7) at 900 MHz, with 20 SRAM macros, in a fixed outline of 361.26 x 180.63 um.
 
-![Routed block, before fill (run release-8)](runs/routed.png)
+![Routed block, before fill (run release-10)](runs/routed.png)
 
 ## Status
 
-Release 1.2 (commit e5299b4, run `release-8`) is the signed-off release. Its `make signoff` from a clean clone ended SIGNOFF PASS with 27 checks passing, and `signoff run --release` on the same build passed all 29, `lock` and `record` included (`runs/release-1.2.rst`, `runs/release-8.rst`). Release 1.1 (bb970a3, run `release-5`) stays signed off as the release before it. The figures below are release-8's unless a row names another run; RTL a841575; `runs/signoff.csv` is release-8's record, written by `signoff run --record`.
+Release 1.3 (commit ef61c99, run `release-10`) is built and checked, and it is not signed off. Its `make signoff` from a clean clone ended SIGNOFF OPEN: every check passed but sign-off's `ir`, which is listed in `signoff/pending` (`runs/release-10.rst`). Release 1.2 (e5299b4, run `release-8`) is the last signed-off release. It carries the three parking-buffer faults that 1.3 mends, and its IR figure held every point of the M7 pins at the supply. Release 1.1 (bb970a3, run `release-5`) was signed off before it. The figures below are release-10's unless a row names another run; RTL 5eaaf3c; `runs/signoff.csv` is release-10's record, written by `signoff run --record`.
 
-Release 1.2 rebuilt the clock tree with a latency balance (*Drop-copy reconciliation engine*, Tree plan), repairs hold at global route by the class of the endpoint, and routes the ECO with the clock nets' non-default rules taken off. That ended release-7's routing failure: reading the routed database back, the router flagged the clock nets against the rails at the tree builder's double spacing (876 markers on an unchanged database) and could not mend them. What it met and what it missed against its targets:
+Release 1.3 changes:
 
-- Met: `clk` skew at the tree stage 32.6 / 19.3 / 18.0 ps at SS / TT / FF against the plan's 35 / 25 / 20 (1.1: 82.0 / 57.1 / 49.3); insertion 372.8 ps at SS on the final database against 1.1's 448.7; hold cells at SRAM inputs 777 against at most 1.1's 2,787 (but not as few as the plan derives, below); setup and hold at every corner in both modes; SLVT 16.2%.
-- Missed: skew on the final database, 48.5 / 28.9 / 24.0 ps, since whole gated groups move by -9 to +12 ps against the mean from the tree's wire estimate to extraction, and the balance does not see routed clock parasitics; hold cells at flop D and SI pins, 426 against at most 177, mostly on paths from input ports; total power 144.6 mW at TT against at most 1.1's 143.7 (macros 117.4, logic 11.2, registers 8.3, clock network 7.8 mW). Release 1.1 rebuilt (run `rebuild-1.1`) gives 117.4, 11.2, 8.2 and 6.9 mW: the clock network makes the whole 0.96 mW, 0.56 of it in the balance's 606 pads and 0.29 in LVT tree buffers where 1.1 had RVT.
-- Over the need, so missed: with every hold cell at zero delay, 184 SRAM pins would miss sign-off's hold on the final parasitics, where global route put 777 cells in front of them with its margins of 23 and 48 ps.
-- Repeat: a second build of release 1.2 from a clean clone (run `gr-8`) gave the same stage lines but for run times and DEF equal line for line at every stage from placement to the final database (`scripts/repeat_check`).
+- The parking buffer counts a replay's entry as taken until the replay is decided, and a replay that must park again keeps its place; an entry's age no longer wraps past its expiry at `PARK_AGE` 65,518 and above; due entries are searched, and replays offered, in turn by entry, so a report leaves within 19 x (`PARK_ENTRIES` + 1) cycles of its age (*Interface of the drop-copy reconciliation engine*, Reports and sequences). Each fault has a directed case that fails on the RTL before the mend and passes after (*Verification*, Parking-buffer faults).
+- The M7 straps, which are the supply pins, run to the die's north and south edges, and sign-off's IR analysis feeds each rail only at the ends of its straps, where the chip can join them on a stack with nothing above M7.
+- Global route is judged by the router's own per-layer overflow, and the tree stage's scan stitch removes the buffers that it leaves without load or driver. Run `release-9` stopped on each in turn (`runs/release-9.rst`).
 
-Open, each with its own row in `signoff/pending`: the skew target on extracted parasitics, the flop hold-cell target, the SRAM hold cells against the plan's need and the power target. After release 1.2, trials `tree-I` and `tree-J` led the leaf groups of the registers that capture from the `clk` input ports (`runs/tree-I.rst`). About 170 such port paths need a hold cell each at FF in this tree, since their minimum input delay of 0 counts from the early arrival of the register nearest the mean and the 5% derates part the two clock paths by about 24 ps. One coarse pad less on their groups cut the tree stage's flop D cells from 173 to 76 but widened its skew to 43.6 / 33.2 / 28.2 ps; aimed at the mean, the skew held (31.1 / 21.2 / 19.9 ps) and 13 cells were spared. So in this tree the flop hold-cell target and the skew target conflict (*Drop-copy reconciliation engine*, Hold cells by what they protect). Both trials' global routes stopped on 2 gcells of overflow at the spot where trial `tree-G` overflowed, and neither change was kept. For the skew on extracted parasitics, three probes on release-8's databases (`runs/clock-eco.rst`) showed that a balance on the routed database needs an extraction after each routed round of pads, that flavour swaps of tree buffers alone reach only 42.6 / 27.4 / 24.0 ps, and that a routed round of 188 pads, placed where the legaliser found room and with their trunks routed again, made the skew worse (50.2 / 32.3 / 27.9 ps) and left 1,384 router markers. A rebuild of release 1.1 from its commit (run `rebuild-1.1`) repeated release-5's stage lines and gives its power by group for the comparison (`runs/rebuild-1.1.rst`).
+Missed, each with its row in `signoff/pending`:
+
+- Static IR drop: 25.6% on `VDD` and 24.1% on `VSS` against 3%. Fed at the strap ends, the block's current runs up to 90 um along the straps. Three heavier grids drawn over release-9's layout (`runs/ir-3.rst`) gave 9.3% with M7 straps of the widest legal width, twice as many, and 3.04% with M7 given almost wholly to the grid, which leaves nothing of the 3% for the chip. On this stack the block needs supply feeds along each strap at most about 30 um apart, from a layer above M7 (*Integration of the drop-copy reconciliation engine*, Supply pins and IR drop).
+- `clk` skew on the final database, 44.6 / 34.3 / 29.6 ps at SS / TT / FF against the plan's 35 / 25 / 20; the tree stage gave 30.9 / 22.1 / 23.7 ps, so FF missed there too this time (release-8: 32.6 / 19.3 / 18.0).
+- Hold cells at flop D and SI pins, 452 (287 D, 165 SI) against at most 177, and at SRAM inputs, 784, within 1.1's 2,787 but above the plan's need.
+- Total power, 144.6 mW at TT on the workload against at most release 1.1's 143.7.
+
+A fault found by a probe stays open with no run in the bench: the expiry search picks its key's lowest sequence before the expired replay issues, so a lower report of the same key taken in the few cycles before that is passed over (*Verification*, Limits). No ECO script or patch of release 1.2 is tied to its netlist: the routed ECO stage (`flow/eco.tcl`) ran again on release 1.3's layout, so nothing of 1.2 is kept outside the build.
+
+The power, the IR drop and every timing figure through an SRAM or register file rest on the kit's typical-only SRAM views and are estimates.
 
 | item | state | evidence |
 |---|---|---|
 | specification, interface, review table, integration notes | written | `doc/plan.rst`, `doc/interface.rst`, `doc/design_review.rst`, `doc/integration.rst` |
 | Murphi models | pass, under five minutes each | `make model` (`doc/model.rst`) |
-| testbench, 11 runs | all pass on the RTL, the synthesised and the final netlist | sign-off `bench` and `gatesim` |
+| testbench, 12 runs | all pass on the RTL, the synthesised and the final netlist | sign-off `bench` and `gatesim` |
 | mutants | 30 of 30, and 19 of 20 in control logic | sign-off `mutants`; the survivor in `doc/verification.rst` |
-| coverage | 99.7% of lines, 99.6% of branches | sign-off `coverage`; also in CI |
-| RTL match | every output, register clock and reset proved equal to the RTL | sign-off `rtl` (run `rtl-1` for the method) |
-| power grid | 2.18% on VDD, 1.64% on VSS | sign-off `ir` |
+| coverage | 99.75% of lines, 99.65% of branches | sign-off `coverage`; also in CI |
+| RTL match | every output, register clock and reset proved equal to the RTL; 152 register next states of the multiplier rest on 64 random runs | sign-off `rtl` |
+| power grid | connected; IR drop open, 25.6% on VDD fed at the strap ends | sign-off `grid`, `ir` |
 | routing | 0 violations, nothing above M7 | sign-off `routing`, `drc`, `lvs` |
-| setup and hold | met at SS, TT and FF in both modes | sign-off `slack`; worst paths in `runs/release-8-paths.txt` |
+| setup and hold | met at SS, TT and FF in both modes | sign-off `slack`; worst paths in `runs/release-10-paths.txt` |
 | hand-off views | LEF, Liberty SS/TT/FF, SPEF, netlist, stand-alone SDC of each mode, GDS; read back by `scripts/check_views` (18 of 18) | `make views` |
 | own checks | floorplan, scan shift through every chain, four-state, SLVT share, GDS layers: all pass | `build/signoff/summary.txt` |
 
@@ -37,27 +45,27 @@ Open, each with its own row in `signoff/pending`: the skew target on extracted p
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +9.1 ps at SS (outputs included); +56.4 ps at TT, +84.1 ps at FF, both modes | release-8 |
-| hold, every corner, both modes | 0 ps | +10.3 ps at SS, +7.1 ps at TT, +4.5 ps at FF | release-8 |
-| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 426.0 ps against 372.8 ps for `clk` at SS, 314.1 against 285.9 at TT, 249.2 against 237.4 at FF (`clk_ctl` balanced at FF) | release-8 |
-| clock-pin slew | 60 ps at TT | 32.5 ps | release-8 |
-| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 18.0 / 19.3 / 32.6 ps at FF / TT / SS, met; final database 24.0 / 28.9 / 48.5, missed (release 1.1 tree: 49.3, 57.1, 82.0) | release-8, release-5 |
-| insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 405.0 ps at the tree stage, 372.8 ps on the final database | release-8 |
-| hold cells (release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 426, missed: 173 port paths alone miss at FF with every hold cell at zero delay, and leading their registers broke the skew target (trial tree-I); SRAM inputs 777, within 2,787 but missed against the need of about 184 (pins short with every hold cell at zero delay on the final parasitics) | release-8, tree-I |
-| rebuild repeats | DEF equal line for line from placement to global route | equal at every stage from placement to the final database, and every stage line equal | release-8, gr-8 |
-| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 22.4 ps of the mean (55.6 allowed) | release-8 |
-| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.95 ns | release-8 |
-| full scan, 16 balanced chains | within one flop | 738 to 739 flops, 3 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-8 |
-| SLVT share | at most 28% of instances | 16.2% (11,180 of 68,805; `scripts/slvt_share` on the final database) | release-8 |
-| no unknown control output after reset | none | passes (`scripts/four_state`) | release-8 |
+| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +18.6 ps at SS (outputs included); +74.7 ps at TT, +99.1 ps at FF, both modes; estimates through the SRAMs | release-10 |
+| hold, every corner, both modes | 0 ps | +24.0 ps at SS, +8.8 ps at TT, +3.2 ps at FF | release-10 |
+| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 410.8 ps against 361.5 ps for `clk` at SS, 303.2 against 277.0 at TT, 240.7 against 229.8 at FF (`clk_ctl` balanced at FF) | release-10 |
+| clock-pin slew | 60 ps at TT | 30.2 ps | release-10 |
+| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 23.7 / 22.1 / 30.9 ps at FF / TT / SS, FF missed; final database 29.6 / 34.3 / 44.6 ps at FF / TT / SS, missed | release-10 |
+| insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 396.6 ps at the tree stage, 361.5 ps on the final database | release-10 |
+| hold cells (from release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 452 (287 D, 165 SI), missed; SRAM inputs 784, within 2,787, above the plan's need | release-10, tree-I |
+| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 25.6 ps of the mean (55.6 allowed) | release-10 |
+| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.97 ns | release-10 |
+| full scan, 16 balanced chains | within one flop | 739 to 740 flops, 5 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-10 |
+| SLVT share | at most 28% of instances | 17.2% (11,858 of 69,096; `scripts/slvt_share` on the final database) | release-10 |
+| no unknown control output after reset | none | passes (`scripts/four_state`) | release-10 |
 | die area | at most 65,260 um2 | 65,254 um2 (361.26 x 180.63 um) | sign-off `goals` |
-| starting utilization | 52% | 51.9% at placement with scan flops and taps | release-8 |
-| static IR drop | at most 3% per rail | 2.18% on VDD, 1.64% on VSS (15.2 mV) | release-8 |
-| power | at most release 1.1's 143.7 mW at TT (release 1.2) | 144.6 mW at TT on the workload, missed: clock network 7.8 mW against 1.1's 6.9, the other groups within 0.03 mW | release-8, rebuild-1.1 |
+| starting utilization | 52% | 52.0% at placement with scan flops and taps | release-10 |
+| static IR drop | at most 3% per rail, shared with the chip | 25.6% on VDD and 24.1% on VSS, fed at the M7 strap ends; missed (1.95% and 2.26% with the M7 pins held along their length, as up to 1.2) | release-10, ir-3 |
+| power | at most release 1.1's 143.7 mW at TT (from release 1.2) | 144.6 mW at TT on the workload, missed; an estimate | release-10, rebuild-1.1 |
+| parking expiry | within 19 x (`PARK_ENTRIES` + 1) cycles of the age (specification) | 143 at most in `+test=expiry_delay`, 171 allowed | release-10 |
 | record-to-output latency | at most 12 cycles | 11 cycles | sign-off `goals` |
 | throughput | 1,000 records per 1,000 cycles | 1,000 | sign-off `goals` |
-| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-8 |
-| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 68,805 in the final netlist; 1,214 of them hold cells (3,334 in release 1.1) | release-8 |
+| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-10 |
+| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 69,096 in the final netlist; 1,245 of them hold cells (3,334 in release 1.1) | release-10 |
 
 ## Runs
 
@@ -86,6 +94,9 @@ Open, each with its own row in `signoff/pending`: the skew target on extracted p
 | tree-I, tree-J | trial | the port registers' leaf groups led by one coarse pad, and aimed at the mean; global-route hold margin of 5 ps at flop endpoints | tree stage: flop D cells 76 and 160 against 173, skew 43.6 / 33.2 / 28.2 and 31.1 / 21.2 / 19.9 ps; both global routes stopped on 2 gcells of overflow; not kept (`runs/tree-I.rst`) |
 | clock-eco-1 to clock-eco-3 | probe | the latency balance run again on release-8's routed database with its extraction; tree buffers swapped between flavours on its final database; one routed and extracted round of pads | pads without a new extraction each round did not converge (stopped); 14 flavour swaps left the skew at 42.6 / 27.4 / 24.0 ps; 188 routed pads left 1,384 router markers and skew 50.2 / 32.3 / 27.9 ps (`runs/clock-eco.rst`) |
 | rebuild-1.1 | bb970a3 | `make finish` of release 1.1 from a clean clone, and sign-off's `power` check on it | every stage line equal to release-5's but run times; power by group (`runs/rebuild-1.1.rst`) |
+| release-9 | ba991ad to cts, 70db043 from global route, 622d348 sign-off | first closing run of release 1.3: mended parking buffer, M7 straps to the die edges, IR fed at the strap ends | global route stopped on 2 gcells that the router's report listed with 0 overflow on every layer; gate changed; sign-off FAIL on 3 undriven repair buffers left by the scan stitch, `ir` open (`runs/release-9.rst`) |
+| ir-3 | trial | sign-off's `ir` on release-9's final database, fed at the strap ends, with the release grid and two heavier ones drawn over it | 25.6%, 9.3% and 3.04% on VDD; 39.5% fed at the north ends only; 1.95% with the pins held along their length (`runs/ir-3.rst`) |
+| release-10 | ba991ad to scan, ef61c99 from the tree stage | closing `make signoff` of release 1.3 | SIGNOFF OPEN: 27 checks pass, `ir` open in `signoff/pending`; own checks pass; release 1.3, not signed off (`runs/release-10.rst`, `runs/release-1.3.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
@@ -94,7 +105,7 @@ Every run that decided something has a record in `runs/` and a row in `runs/inde
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` calls them, in about 20 minutes: sign-off's lock, design, bench, coverage and mutant checks; the flow through placement and scan; sign-off's early constraint check on the placed database; the floorplan, SLVT, four-state, GDS-layer and scan-shift checks, and the rebuild comparison, each also on a spoiled input, which must fail |
-| `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees with the chains ordered again, global route with hold repair, detailed route, the routed ECO, fill and GDS), `signoff run --record` with every check, and the own checks on the final database. It took 2.2 hours on 15 cores in run release-8 and 4.3 in release-7 on a slower machine; the summary is in `build/signoff/summary.txt` |
+| `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees with the chains ordered again, global route with hold repair, detailed route, the routed ECO, fill and GDS), `signoff run --record` with every check, and the own checks on the final database. It took 1.9 hours on 15 cores in run release-10 (the flow 76 minutes, sign-off 20), 2.2 in release-8 and 4.3 in release-7 on a slower machine; the summary is in `build/signoff/summary.txt` |
 | `make views` | the hand-off views in `build/views/` from the final database: GDS, LEF abstract, Liberty of each corner, SPEF, netlist and the stand-alone SDC of each mode, each read back by `scripts/check_views`, which fails on a spoiled view |
 | `make finish` | the build to GDS alone, each stage rerun only when the content of its inputs changed |
 | `make model` | the two Murphi models with rumur (outside CI) |
