@@ -11,9 +11,11 @@ module dcr_arbiter
 
   input  logic       order_valid,
   input  slot_t      order_slot,
+  input  logic       order_wait,
   output logic       order_pop,
   input  logic       report_valid,
   input  slot_t      report_slot,
+  input  logic       report_wait,
   output logic       report_pop,
   input  logic       replay_valid,
   input  slot_t      replay_slot,
@@ -57,8 +59,8 @@ module dcr_arbiter
 
   // Candidates
   assign replay_ok = core_ready & replay_valid & output_open & bank_open[replay_slot.place.bank];
-  assign order_ok = core_ready & order_valid & output_open & bank_open[order_slot.place.bank];
-  assign report_ok = core_ready & report_valid & output_open & bank_open[report_slot.place.bank];
+  assign order_ok = core_ready & order_valid & !order_wait & output_open & bank_open[order_slot.place.bank];
+  assign report_ok = core_ready & report_valid & !report_wait & output_open & bank_open[report_slot.place.bank];
 
   // Grant
   assign replay_pop = replay_ok;

@@ -108,6 +108,10 @@ module dcr_engine
   logic park_count_down;
   logic [5:0] park_occupancy;
   logic [15:0] park_age;
+  logic [31:0] hold_key;
+  logic flight_match;
+  logic order_wait;
+  logic report_wait;
 
   // Multiplier and exposure store
   logic product_valid;
@@ -200,9 +204,11 @@ module dcr_engine
     .core_ready     (core_ready),
     .order_valid    (order_head_valid),
     .order_slot     (order_head_slot),
+    .order_wait     (order_wait),
     .order_pop      (order_pop),
     .report_valid   (report_head_valid),
     .report_slot    (report_head_slot),
+    .report_wait    (report_wait),
     .report_pop     (report_pop),
     .replay_valid   (replay_valid),
     .replay_slot    (replay_slot),
@@ -270,6 +276,8 @@ module dcr_engine
     .park_count_up        (park_count_up),
     .park_count_down      (park_count_down),
     .park_occupancy       (park_occupancy),
+    .hold_key             (hold_key),
+    .flight_match         (flight_match),
     .product_valid        (product_valid),
     .product_control      (product_control),
     .lane_a_price         (lane_a_price),
@@ -335,6 +343,14 @@ module dcr_engine
     .replay_valid      (replay_valid),
     .replay_slot       (replay_slot),
     .replay_pop        (replay_pop),
+    .order_pop         (order_pop),
+    .order_key         (order_head_slot.key),
+    .report_pop        (report_pop),
+    .report_key        (report_head_slot.key),
+    .flight_match      (flight_match),
+    .hold_key          (hold_key),
+    .order_wait        (order_wait),
+    .report_wait       (report_wait),
     .count_up          (park_count_up),
     .count_down        (park_count_down),
     .occupancy         (park_occupancy)

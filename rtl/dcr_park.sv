@@ -4,6 +4,8 @@
 // entry that waits PARK_AGE cycles unmarked starts an expiry search, which
 // offers the lowest parked sequence of its key as an expired replay. Offers
 // and expiry searches take the entries in turn, so none waits without bound.
+// The expired replay issues only when no record of its key is in flight, and
+// a lower report of the key that parks before then takes its place.
 module dcr_park
   import dcr_pkg::*;
 #(
@@ -25,6 +27,16 @@ module dcr_park
   output logic        replay_valid,
   output slot_t       replay_slot,
   input  logic        replay_pop,
+
+  // stream heads, and records of the held key between issue and U0
+  input  logic        order_pop,
+  input  logic [31:0] order_key,
+  input  logic        report_pop,
+  input  logic [31:0] report_key,
+  input  logic        flight_match,
+  output logic [31:0] hold_key,
+  output logic        order_wait,
+  output logic        report_wait,
 
   // count of taken entries, from U0
   input  logic        count_up,
@@ -148,10 +160,18 @@ module dcr_park
   parked_t offer_report;
   logic offer_expired;
   slot_t offer_slot;
+  logic offer_valid;
+  logic [PARK_ENTRIES-1:0] held;
+  logic hold_valid;
+  logic hold_touch;
+  logic held_hit;
+  logic swap;
+  logic withdraw;
 
-  assign offer_load = !replay_valid || replay_pop;
-  assign offer_next = next_in_turn(entry_valid & pending & ~offer, offer_turn);
+  assign offer_load = !offer_valid || replay_pop;
+  assign offer_next = next_in_turn(entry_valid & pending & ~offer & ~(hold_touch ? held : '0), offer_turn);
   assign freed = replay_pop ? offer : '0;
+  assign withdraw = (swap || held_hit) && (offer & held) != '0;
 
   always_comb begin
     offer_report = '0;
@@ -164,11 +184,14 @@ module dcr_park
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      replay_valid <= 1'b0;
+      offer_valid <= 1'b0;
       offer <= '0;
     end else if (offer_load) begin
-      replay_valid <= offer_next != '0;
+      offer_valid <= offer_next != '0;
       offer <= offer_next;
+    end else if (withdraw) begin
+      offer_valid <= 1'b0;
+      offer <= '0;
     end
   end
 
@@ -225,9 +248,10 @@ module dcr_park
   end
 
   // A report of the same key parked during the search restarts it, so that
-  // a lower sequence that arrives late is not passed over.
+  // a lower sequence that arrives late is not passed over. The pick waits
+  // while an earlier expiry is held.
   assign expiry_restart = insert_valid && insert.key == expiry_key;
-  assign expire = (expiry_state == EXPIRY_PICK && !expiry_restart && (expiry_source & due) != '0) ? winner & ~pending : '0;
+  assign expire = (expiry_state == EXPIRY_PICK && !expiry_restart && !hold_valid && (expiry_source & due) != '0) ? winner & ~pending & ~hit : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -250,7 +274,9 @@ module dcr_park
           end
         end
         default: begin
-          expiry_state <= EXPIRY_IDLE;
+          if (!hold_valid) begin
+            expiry_state <= EXPIRY_IDLE;
+          end
         end
       endcase
     end
@@ -276,10 +302,66 @@ module dcr_park
         candidate <= candidate_zero != '0 ? candidate_zero : candidate_live;
         expiry_bit <= expiry_bit - 4'd1;
       end
+      EXPIRY_PICK: begin
+        candidate <= candidate_live;
+      end
       default: begin
       end
     endcase
   end
+
+  // Held expiry. A record issued before the expired replay is decided at U0
+  // up to six cycles later, and only then parks. The replay is therefore held
+  // while a record of its key is in flight, and records of that key wait in
+  // their streams once it is offered. A lower report of the key that parks
+  // meanwhile becomes the expired entry in its place, and a lookup that
+  // matches the entry meanwhile makes it a plain replay.
+  logic key_in_flight;
+  logic [15:0] held_sequence;
+
+  assign hold_valid = held != '0;
+
+  always_comb begin
+    held_sequence = '0;
+    for (int i = 0; i < PARK_ENTRIES; i++) begin
+      held_sequence = held_sequence | (held[i] ? entry_sequence[i] : 16'd0);
+    end
+  end
+
+  assign hold_touch = hold_valid && ((insert_valid && insert.key == hold_key) || (lookup_valid && lookup_key == hold_key));
+  assign held_hit = (hit & held) != '0;
+  assign swap = hold_valid && insert_valid && insert.key == hold_key && insert.sequence_number < held_sequence;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else if (swap) begin
+      held <= store;
+    end else begin
+      held <= (held & ~freed & ~hit) | expire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (expire != '0) begin
+      hold_key <= expiry_key;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_in_flight <= 1'b0;
+    end else begin
+      key_in_flight <= flight_match
+                    || (order_pop && order_key == hold_key)
+                    || (report_pop && report_key == hold_key)
+                    || (replay_pop && replay_slot.key == hold_key);
+    end
+  end
+
+  assign replay_valid = offer_valid && !(replay_slot.expired && key_in_flight);
+  assign order_wait = offer_valid && replay_slot.expired && order_key == hold_key;
+  assign report_wait = offer_valid && replay_slot.expired && report_key == hold_key;
 
   // Entry flags
   always_ff @(posedge clk) begin
@@ -290,7 +372,7 @@ module dcr_park
     end else begin
       entry_valid <= (entry_valid & ~freed) | store;
       entry_marked <= (entry_marked | hit) & ~freed & ~store;
-      entry_expired <= (entry_expired | expire) & ~freed & ~store;
+      entry_expired <= ((entry_expired | expire) & ~freed & ~store & ~hit & ~(swap ? held : '0)) | (swap ? store : '0);
     end
   end
 

@@ -42,6 +42,8 @@ module dcr_update
   output logic         park_count_up,
   output logic         park_count_down,
   input  logic [5:0]   park_occupancy,
+  input  logic [31:0]  hold_key,
+  output logic         flight_match,
 
   // operands and word for M0
   output logic         product_valid,
@@ -93,6 +95,14 @@ module dcr_update
     slot_b1 <= slot_ram;
     slot_b2 <= slot_b1;
   end
+
+  // Records of the held expiry's key from I1 to B2, which reach U0 within
+  // the next five cycles
+  assign flight_match = (issue_valid && issue_slot.source != SOURCE_CONTROL && issue_slot.key == hold_key)
+                     || (valid_b0 && slot_b0.source != SOURCE_CONTROL && slot_b0.key == hold_key)
+                     || (valid_ram && slot_ram.source != SOURCE_CONTROL && slot_ram.key == hold_key)
+                     || (valid_b1 && slot_b1.source != SOURCE_CONTROL && slot_b1.key == hold_key)
+                     || (valid_b2 && slot_b2.source != SOURCE_CONTROL && slot_b2.key == hold_key);
 
   // Write history, one entry per cycle
   logic        history_valid [HISTORY];
