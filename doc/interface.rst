@@ -228,8 +228,11 @@ lowest parked sequence of the expired report's key, marked as expired. With
 leaves at most 19 x (``PARK_ENTRIES`` + 1) cycles (171 at 8 entries) after
 it has waited ``PARK_AGE`` cycles, and 38 cycles after when it expires
 alone. A report of the same key that parks while the search runs starts
-the search again and adds to that time. If its order is open and the sequence is above the
-expected one, the report is applied with code 1 and the expected sequence
+the search again and adds to that time. The expired replay is issued only
+after every earlier record of its key has been decided, so a lower report
+of the key that parks meanwhile is replayed as expired in its place, and a
+report that a lookup matches meanwhile is replayed as a match. If the expired replay's order is open and its sequence is above the
+expected one, it is applied with code 1 and the expected sequence
 becomes its sequence plus one, so a lost report costs one flagged word and the
 order goes on. If the sequence equals the expected one it is applied as
 usual, and if it is below, it has code 4. If the order is not open, the

@@ -317,7 +317,8 @@ Decisions
 ---------
 
 These are the choices that the models had to make where the specification
-and the plan leave room. The RTL follows them.
+and the plan leave room. The RTL follows them, apart from the three
+departures listed after them.
 
 * An expiry replays the key's lowest parked entry. When that entry is
   already marked or already chosen by an expiry, the expiry offers nothing,
@@ -341,3 +342,13 @@ and the plan leave room. The RTL follows them.
   bank.
 * The replay offer is a single register, loaded from marked entries before
   expiring ones, and kept until it issues.
+
+The RTL departs from the models where a buffer of 8 to 32 entries and
+records issued a few cycles apart showed faults that the models' two
+entries and short scenarios can't reach. Marked and expired entries are
+offered in turn by entry number, so that no entry waits behind a stream of
+others. The expired replay is held while a record of its key is between
+issue and U0, and a lower report of the key that parks meanwhile becomes the
+expired entry, so an offer already loaded is withdrawn. A lookup that
+matches the held entry makes it a plain replay, which gives the same word
+and is not counted as expired.

@@ -296,6 +296,22 @@ of the source's key that parks during a search restarts it, so that a lower
 sequence that arrives late is not passed over. The marked entry can't be
 picked again, so every report leaves exactly once.
 
+The expired entry is then held until its replay issues, and the next
+search's pick waits for it. A record issued a few cycles before the replay
+is decided at U0 only after the replay has issued, so the replay is kept
+back while any record of the held key is between issue and U0, and once it
+is offered the streams keep their records of that key behind it. U0
+compares the held key with its slots at I1 to B2, and the park unit with the
+records leaving the streams and the buffer, so the check is registered a
+cycle ahead. A lower report of the key that parks meanwhile becomes the
+expired entry in its place, and a lookup that matches the held entry makes
+it a plain replay. Take report 5 parked alone at ``PARK_AGE`` 100 and report
+3 of its order taken 120 cycles later, just after the search has ended.
+Report 3 parks while the replay of report 5 is held, so report 3 is replayed
+with code 1 and report 5 expires after it. A lone expiry issues in the
+same cycle as it would without the hold, and a record of the key in flight
+delays it by six cycles at most.
+
 U0 decides the outcome of an expired replay. If the order is open and the
 sequence is above the expected one, the report is applied with code 1 (gap)
 and the expected sequence becomes its sequence plus one, which then looks up
