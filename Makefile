@@ -111,11 +111,12 @@ model:
 	sh model/run.sh
 
 # Clock trees, from the stitched database once the scan stage exists
-.PHONY: cts groute route eco finish flow-final
+.PHONY: cts groute route eco markers finish flow-final
 cts: $(BUILD)/6_cts.odb
 groute: $(BUILD)/7_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
+markers: $(BUILD)/7_markers.odb
 finish: $(BUILD)/8_final.gds
 flow-final: finish
 
@@ -170,12 +171,21 @@ $(BUILD)/7_eco.odb: $(BUILD)/eco.md5
 		$(OPENROAD_ROUTE) flow/eco.tcl > $(BUILD)/7_eco.log 2>&1 || { tail -20 $(BUILD)/7_eco.log; exit 1; }
 	@grep "^eco:" $(BUILD)/7_eco.log
 
+# Router markers left by the ECO, routed again with the nets around them
+MARKERS_INPUTS := flow/markers.tcl flow/slack.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_eco.odb $(BUILD)/7_eco.log
+$(BUILD)/markers.md5: FORCE $(BUILD)/7_eco.odb
+	$(call stamp,$(MARKERS_INPUTS),)
+$(BUILD)/7_markers.odb: $(BUILD)/markers.md5
+	ECO_ODB=$(BUILD)/7_eco.odb ECO_LOG=$(BUILD)/7_eco.log MARKERS_ODB=$@ REPORT_DIR=$(BUILD) \
+		$(OPENROAD_ROUTE) flow/markers.tcl > $(BUILD)/7_markers.log 2>&1 || { tail -20 $(BUILD)/7_markers.log; exit 1; }
+	@grep "^markers:" $(BUILD)/7_markers.log
+
 # Fill, final database, DEF, netlist and GDS
-FINISH_INPUTS := flow/finish.tcl flow/slack.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_eco.odb
-$(BUILD)/finish.md5: FORCE $(BUILD)/7_eco.odb
+FINISH_INPUTS := flow/finish.tcl flow/slack.tcl flow/extract.tcl flow/platform.tcl $(FLOW_SDC) $(BUILD)/7_markers.odb
+$(BUILD)/finish.md5: FORCE $(BUILD)/7_markers.odb
 	$(call stamp,$(FINISH_INPUTS),)
 $(BUILD)/8_final.gds: $(BUILD)/finish.md5
-	ROUTE_ODB=$(BUILD)/7_eco.odb FINAL_ODB=$(BUILD)/8_final.odb REPORT_DIR=$(BUILD) \
+	ROUTE_ODB=$(BUILD)/7_markers.odb FINAL_ODB=$(BUILD)/8_final.odb REPORT_DIR=$(BUILD) \
 		$(OPENROAD) flow/finish.tcl > $(BUILD)/8_final.log 2>&1 || { tail -20 $(BUILD)/8_final.log; exit 1; }
 	@grep "^finish:" $(BUILD)/8_final.log
 	scripts/gds_layers $@

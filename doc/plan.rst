@@ -811,6 +811,16 @@ setup swaps if the new wires cost setup. It stops when hold meets the
 margin at every corner or after three rounds, and a stage that ends short
 of it says so in a line beginning ``eco: HOLD SHORT``.
 
+The ECO's own passes over router markers route again only the nets that a
+marker names, on their old guides, and can draw the same wires again (run
+``release-11``: the same 18 markers after each pass). A stage after it
+(``flow/markers.tcl``) takes the markers that the ECO leaves, removes the
+wires of every signal net with a pin on a standard cell within 2 um of one
+(4 um in a second pass), gives them new guides and routes them again. It
+then extracts and moves cells on the paths within 5 ps of setup at SS to a
+faster flavour, since sign-off read the worst setup 3.2 ps below the ECO's
+figure in that run, and undoes a round that takes hold below zero.
+
 The step from global route to extraction was measured endpoint by endpoint
 (``scripts/hold_step`` on the dumps that both stages write; global route of
 run ``groute-4``, extraction of its routed database in run ``corr-1``).
