@@ -7,6 +7,11 @@ module dcr_tb;
   localparam int RESERVED_SLOTS = 6;
   localparam int REFUSAL_REPLAY_LIMIT = 20;
 
+  // With PARK_AGE 100 and delta_ready high, an expired replay of a lone
+  // report issues between the stream takes at edges 126 and 127 after the
+  // report's own take, one pipeline latency ahead of its word at edge 138.
+  localparam int LOWER_REPORT_LATE = 127;
+
   // Expiry delay past PARK_AGE: the pipeline of a lone report, and one
   // search for each other entry that can be due ahead of it
   localparam int EXPIRY_PIPELINE = 38;
@@ -1774,6 +1779,12 @@ module dcr_tb;
           fail("pairs of parked reports did not leave lowest sequence first");
     end
 
+    // a lower report taken while the expiry of a higher one is under way
+    set_park_age(16'd100);
+    for (int offset = 116; offset <= 130; offset++)
+      lower_report_episode(offset);
+    set_park_age(16'd64);
+
     // the full check counts the insert not yet stored: with one entry free,
     // three reports back to back park once and overflow twice
     @(posedge clk);
@@ -1863,6 +1874,101 @@ module dcr_tb;
     end
     if (model.expired != expired_before + PARK_ENTRIES)
       fail("the full buffer did not expire as stale");
+    check_counters();
+  endtask
+
+  // Report 5 of an order that expects 1 parks, and report 3 is taken offset
+  // cycles later, while report 5 ages past PARK_AGE 100 and its expiry
+  // search runs. Report 3 taken before report 5's expired replay issues is
+  // the lowest parked sequence when the replay issues, so it is replayed
+  // first and report 5 expires after it. Taken later, it is a duplicate.
+  task automatic lower_report_episode(int offset);
+    logic [31:0]  key;
+    logic [6:0]   account;
+    logic [63:0]  filled_before;
+    logic [63:0]  reserved_before;
+    logic [63:0]  filled_after;
+    logic [63:0]  reserved_after;
+    logic [127:0] gap_three;
+    logic [127:0] gap_five;
+    logic [127:0] duplicate_three;
+    logic [127:0] words[$];
+    longint       edges[$];
+    longint       taken;
+    longint       first_taken;
+    longint       late_taken;
+    longint       words_before;
+    longint       limit;
+    bit           lower_first;
+    string        seen;
+
+    account = 7'd20;
+    key = fresh_key();
+    send_expect(order_record(ORDER_NEW, key, 32'd10, 24'd1000, account, 1'b0), 1'b1,
+                delta_word(CODE_APPLIED, 3'd1, account, 1'b0, 57'd10000, 56'd0));
+    read_total(account, 1'b0, 1'b1, filled_before);
+    read_total(account, 1'b0, 1'b0, reserved_before);
+    gap_three = delta_word(CODE_GAP, 3'd5, account, 1'b0, -57'sd10, 56'd3);
+    gap_five = delta_word(CODE_GAP, 3'd5, account, 1'b0, -57'sd10, 56'd5);
+    duplicate_three = delta_word(CODE_DUPLICATE, 3'd5, account, 1'b0, 57'd0, {8'd0, 16'd3, key});
+
+    // edge 0: report 5, edge offset: report 3
+    words_before = words_seen;
+    taken = reports_handshaken;
+    push_report(report_record(REPORT_PARTIAL, key, 16'd5, 32'd5, 24'd1, 2'd0));
+    while (reports_handshaken == taken)
+      @(posedge clk);
+    first_taken = last_accept_edge;
+    repeat (offset - 1)
+      @(posedge clk);
+    push_report(report_record(REPORT_PARTIAL, key, 16'd3, 32'd3, 24'd1, 2'd0));
+    while (reports_handshaken == taken + 1)
+      @(posedge clk);
+    late_taken = last_accept_edge;
+    if (late_taken - first_taken != offset)
+      fail($sformatf("report 3 taken %0d cycles after report 5, planned %0d", late_taken - first_taken, offset));
+
+    // the two words in their order, each with its edge
+    limit = late_taken + 2 * (longint'(model.park_age) + EXPIRY_LIMIT);
+    while (words.size() < 2 && now() <= limit) begin
+      @(posedge clk);
+      if (words_seen > words_before + words.size()) begin
+        words.push_back(last_word);
+        edges.push_back(last_word_edge - first_taken);
+      end
+    end
+    seen = "";
+    foreach (words[i])
+      seen = {seen, $sformatf("\n    edge %0d: %s", edges[i], describe_word(words[i]))};
+    if (words.size() < 2)
+      fail($sformatf("report 3 taken at edge %0d gave %0d words:%s", offset, words.size(), seen));
+
+    lower_first = offset < LOWER_REPORT_LATE;
+    if (lower_first && (words[0] != gap_three || words[1] != gap_five))
+      fail($sformatf("report 3 taken at edge %0d, ahead of report 5's expired replay, gave:%s\n  expected report 3 with code 1 and then report 5 with code 1",
+                     offset, seen));
+    if (!lower_first && (words[0] != gap_five || words[1] != duplicate_three))
+      fail($sformatf("report 3 taken at edge %0d, after report 5's expired replay, gave:%s\n  expected report 5 with code 1 and then report 3 with code 4",
+                     offset, seen));
+
+    // a duplicate that comes PARK_AGE after its take has parked and expired
+    if (!lower_first && edges[1] - offset >= longint'(model.park_age))
+      fail($sformatf("report 3 taken at edge %0d gave its duplicate word at edge %0d, so it parked behind report 5's expired replay",
+                     offset, edges[1]));
+
+    wait_parked_empty(2000);
+    if (words_seen != words_before + 2)
+      fail($sformatf("%0d words for reports 5 and 3, expected two", words_seen - words_before));
+    read_total(account, 1'b0, 1'b1, filled_after);
+    read_total(account, 1'b0, 1'b0, reserved_after);
+    if (filled_after - filled_before != (lower_first ? 64'd8 : 64'd5))
+      fail($sformatf("report 3 taken at edge %0d moved account %0d's filled total by %0d, expected %0d", offset,
+                     account, filled_after - filled_before, lower_first ? 8 : 5));
+    if (reserved_before - reserved_after != (lower_first ? 64'd20 : 64'd10))
+      fail($sformatf("report 3 taken at edge %0d released %0d of account %0d's reserved total, expected %0d", offset,
+                     reserved_before - reserved_after, account, lower_first ? 20 : 10));
+    if (model.orders[key].next_sequence != 16'd6)
+      fail("the order does not expect sequence 6 after reports 3 and 5");
     check_counters();
   endtask
 
