@@ -1779,10 +1779,15 @@ module dcr_tb;
           fail("pairs of parked reports did not leave lowest sequence first");
     end
 
-    // a lower report taken while the expiry of a higher one is under way
+    // a lower report, or the gap filler, taken while the expiry of a higher
+    // one is under way; then records of the key on both streams
     set_park_age(16'd100);
     for (int offset = 116; offset <= 130; offset++)
-      lower_report_episode(offset);
+      lower_report_episode(offset, 1'b0);
+    for (int offset = 116; offset <= 130; offset++)
+      lower_report_episode(offset, 1'b1);
+    for (int start = 95; start <= 125; start += 10)
+      busy_key_episode(start);
     set_park_age(16'd64);
 
     // the full check counts the insert not yet stored: with one entry free,
@@ -1877,21 +1882,26 @@ module dcr_tb;
     check_counters();
   endtask
 
-  // Report 5 of an order that expects 1 parks, and report 3 is taken offset
-  // cycles later, while report 5 ages past PARK_AGE 100 and its expiry
-  // search runs. Report 3 taken before report 5's expired replay issues is
-  // the lowest parked sequence when the replay issues, so it is replayed
-  // first and report 5 expires after it. Taken later, it is a duplicate.
-  task automatic lower_report_episode(int offset);
+  // Report 5 of an order parks, and a lower report of the order is taken
+  // offset cycles later, while report 5 ages past PARK_AGE 100 and its expiry
+  // search runs. The lower report is report 3 of an order that expects 1, or
+  // with filler set report 4 of one that expects 4. Taken before report 5's
+  // expired replay issues, it is issued ahead of the replay. Report 3 is
+  // then the lowest parked sequence and is replayed first, and report 4
+  // applies and finds report 5, which is replayed as a match. Taken later, it
+  // is a duplicate.
+  task automatic lower_report_episode(int offset, bit filler);
     logic [31:0]  key;
     logic [6:0]   account;
+    logic [15:0]  lower;
     logic [63:0]  filled_before;
     logic [63:0]  reserved_before;
     logic [63:0]  filled_after;
     logic [63:0]  reserved_after;
-    logic [127:0] gap_three;
+    logic [127:0] lower_word;
+    logic [127:0] ahead_five;
     logic [127:0] gap_five;
-    logic [127:0] duplicate_three;
+    logic [127:0] duplicate;
     logic [127:0] words[$];
     longint       edges[$];
     longint       taken;
@@ -1899,20 +1909,27 @@ module dcr_tb;
     longint       late_taken;
     longint       words_before;
     longint       limit;
-    bit           lower_first;
+    bit           ahead;
     string        seen;
 
     account = 7'd20;
+    lower = filler ? 16'd4 : 16'd3;
     key = fresh_key();
     send_expect(order_record(ORDER_NEW, key, 32'd10, 24'd1000, account, 1'b0), 1'b1,
                 delta_word(CODE_APPLIED, 3'd1, account, 1'b0, 57'd10000, 56'd0));
+    if (filler)
+      for (int s = 1; s <= 3; s++)
+        send_quiet(report_record(REPORT_PARTIAL, key, 16'(s), 32'd1, 24'd1, 2'd0), 1'b0);
     read_total(account, 1'b0, 1'b1, filled_before);
     read_total(account, 1'b0, 1'b0, reserved_before);
-    gap_three = delta_word(CODE_GAP, 3'd5, account, 1'b0, -57'sd10, 56'd3);
-    gap_five = delta_word(CODE_GAP, 3'd5, account, 1'b0, -57'sd10, 56'd5);
-    duplicate_three = delta_word(CODE_DUPLICATE, 3'd5, account, 1'b0, 57'd0, {8'd0, 16'd3, key});
 
-    // edge 0: report 5, edge offset: report 3
+    // prices 3, 4 and 5 tell the words apart
+    lower_word = delta_word(filler ? CODE_APPLIED : CODE_GAP, 3'd5, account, 1'b0, -57'sd10, 56'(lower));
+    ahead_five = delta_word(filler ? CODE_APPLIED : CODE_GAP, 3'd5, account, 1'b0, -57'sd10, 56'd5);
+    gap_five = delta_word(CODE_GAP, 3'd5, account, 1'b0, -57'sd10, 56'd5);
+    duplicate = delta_word(CODE_DUPLICATE, 3'd5, account, 1'b0, 57'd0, {8'd0, lower, key});
+
+    // edge 0: report 5, edge offset: the lower report
     words_before = words_seen;
     taken = reports_handshaken;
     push_report(report_record(REPORT_PARTIAL, key, 16'd5, 32'd5, 24'd1, 2'd0));
@@ -1921,12 +1938,13 @@ module dcr_tb;
     first_taken = last_accept_edge;
     repeat (offset - 1)
       @(posedge clk);
-    push_report(report_record(REPORT_PARTIAL, key, 16'd3, 32'd3, 24'd1, 2'd0));
+    push_report(report_record(REPORT_PARTIAL, key, lower, 32'(lower), 24'd1, 2'd0));
     while (reports_handshaken == taken + 1)
       @(posedge clk);
     late_taken = last_accept_edge;
     if (late_taken - first_taken != offset)
-      fail($sformatf("report 3 taken %0d cycles after report 5, planned %0d", late_taken - first_taken, offset));
+      fail($sformatf("report %0d taken %0d cycles after report 5, planned %0d", lower, late_taken - first_taken,
+                     offset));
 
     // the two words in their order, each with its edge
     limit = late_taken + 2 * (longint'(model.park_age) + EXPIRY_LIMIT);
@@ -1941,34 +1959,63 @@ module dcr_tb;
     foreach (words[i])
       seen = {seen, $sformatf("\n    edge %0d: %s", edges[i], describe_word(words[i]))};
     if (words.size() < 2)
-      fail($sformatf("report 3 taken at edge %0d gave %0d words:%s", offset, words.size(), seen));
+      fail($sformatf("report %0d taken at edge %0d gave %0d words:%s", lower, offset, words.size(), seen));
 
-    lower_first = offset < LOWER_REPORT_LATE;
-    if (lower_first && (words[0] != gap_three || words[1] != gap_five))
-      fail($sformatf("report 3 taken at edge %0d, ahead of report 5's expired replay, gave:%s\n  expected report 3 with code 1 and then report 5 with code 1",
-                     offset, seen));
-    if (!lower_first && (words[0] != gap_five || words[1] != duplicate_three))
-      fail($sformatf("report 3 taken at edge %0d, after report 5's expired replay, gave:%s\n  expected report 5 with code 1 and then report 3 with code 4",
-                     offset, seen));
+    ahead = offset < LOWER_REPORT_LATE;
+    if (ahead && (words[0] != lower_word || words[1] != ahead_five))
+      fail($sformatf("report %0d taken at edge %0d, ahead of report 5's expired replay, gave:%s\n  expected report %0d and then report 5, each with code %0d",
+                     lower, offset, seen, lower, filler ? CODE_APPLIED : CODE_GAP));
+    if (!ahead && (words[0] != gap_five || words[1] != duplicate))
+      fail($sformatf("report %0d taken at edge %0d, after report 5's expired replay, gave:%s\n  expected report 5 with code 1 and then report %0d with code 4",
+                     lower, offset, seen, lower));
 
     // a duplicate that comes PARK_AGE after its take has parked and expired
-    if (!lower_first && edges[1] - offset >= longint'(model.park_age))
-      fail($sformatf("report 3 taken at edge %0d gave its duplicate word at edge %0d, so it parked behind report 5's expired replay",
-                     offset, edges[1]));
+    if (!ahead && edges[1] - offset >= longint'(model.park_age))
+      fail($sformatf("report %0d taken at edge %0d gave its duplicate word at edge %0d, so it parked behind report 5's expired replay",
+                     lower, offset, edges[1]));
 
     wait_parked_empty(2000);
     if (words_seen != words_before + 2)
-      fail($sformatf("%0d words for reports 5 and 3, expected two", words_seen - words_before));
+      fail($sformatf("%0d words for reports 5 and %0d, expected two", words_seen - words_before, lower));
     read_total(account, 1'b0, 1'b1, filled_after);
     read_total(account, 1'b0, 1'b0, reserved_after);
-    if (filled_after - filled_before != (lower_first ? 64'd8 : 64'd5))
-      fail($sformatf("report 3 taken at edge %0d moved account %0d's filled total by %0d, expected %0d", offset,
-                     account, filled_after - filled_before, lower_first ? 8 : 5));
-    if (reserved_before - reserved_after != (lower_first ? 64'd20 : 64'd10))
-      fail($sformatf("report 3 taken at edge %0d released %0d of account %0d's reserved total, expected %0d", offset,
-                     reserved_before - reserved_after, account, lower_first ? 20 : 10));
+    if (filled_after - filled_before != (ahead ? 64'(lower) + 64'd5 : 64'd5))
+      fail($sformatf("report %0d taken at edge %0d moved account %0d's filled total by %0d, expected %0d", lower, offset,
+                     account, filled_after - filled_before, ahead ? lower + 5 : 5));
+    if (reserved_before - reserved_after != (ahead ? 64'd20 : 64'd10))
+      fail($sformatf("report %0d taken at edge %0d released %0d of account %0d's reserved total, expected %0d", lower,
+                     offset, reserved_before - reserved_after, account, ahead ? 20 : 10));
     if (model.orders[key].next_sequence != 16'd6)
-      fail("the order does not expect sequence 6 after reports 3 and 5");
+      fail($sformatf("the order does not expect sequence 6 after reports %0d and 5", lower));
+    check_counters();
+  endtask
+
+  // Report 40 of an order that expects 1 parks, and from start cycles later
+  // the order stream carries 30 replaces of the order and the report stream
+  // its reports 1 to 30, offered every cycle. The expiry of report 40 meets
+  // records of its key in flight and waiting in both streams, and must still
+  // leave within the expiry bound.
+  task automatic busy_key_episode(int start);
+    logic [31:0] key;
+    longint      taken;
+
+    key = fresh_key();
+    send_quiet(order_record(ORDER_NEW, key, 32'd40, 24'd100000, 7'd21, 1'b1), 1'b1);
+    deadline_checking = 1'b1;
+    taken = reports_handshaken;
+    push_report(report_record(REPORT_PARTIAL, key, 16'd40, fresh_price(), 24'd5, 2'd0));
+    while (reports_handshaken == taken)
+      @(posedge clk);
+    repeat (start - 1)
+      @(posedge clk);
+    for (int s = 1; s <= 30; s++) begin
+      push_order(order_record(ORDER_REPLACE, key, 32'd40 + 32'(s), 24'd100000 + 24'(s), 7'd0, 1'b0));
+      push_report(report_record(REPORT_PARTIAL, key, 16'(s), fresh_price(), 24'd5, 2'd0));
+    end
+    wait_parked_empty(2000);
+    deadline_checking = 1'b0;
+    if (model.orders[key].next_sequence != 16'd41)
+      fail($sformatf("order expects %0d after its reports met the expiry of report 40", model.orders[key].next_sequence));
     check_counters();
   endtask
 
