@@ -202,7 +202,12 @@ design review are those of the review table in the design review document.
        an unknown order taken 4 cycles later, ahead of report 2's replay,
        must leave with code 7, while report 2 parks again. The full buffer
        then expires at ``PARK_AGE`` 65,535. The late report is swept from 1
-       to 12 cycles after the acknowledgment.
+       to 12 cycles after the acknowledgment. With ``PARK_AGE`` 100, a lower
+       report of an order is taken 116 to 130 cycles after its report 5
+       parked, while report 5 expires (see the parking-buffer faults below).
+       Then both streams carry 30 records of an order whose report 40 is
+       about to expire, and report 40 must still leave within
+       19 x (``PARK_ENTRIES`` + 1) cycles of its age.
      - 2, 9, and the findings of the message and pipeline models
    * - ``+test=expiry_delay``
      - A lone report of an unknown order at ``PARK_AGE`` 100 and at 65,535
@@ -401,6 +406,68 @@ at ``PARK_AGE`` 65,535 (the model times report 2's park again a few cycles
 late), against the bound of 171. The cases before the mend were run with a looser
 limit of 198 cycles, which they missed all the same.
 
+A fourth fault, mended in 5a953ca, let an expiry replay a higher sequence
+ahead of a lower report of its key that had been issued before the replay.
+The search picked the lowest parked sequence when it ended, but a report of
+the key taken in the seven cycles before the replay issued reached U0 only
+after the pick. It parked and was passed over. Take report 5 of an order
+that expects 1, parked alone at ``PARK_AGE`` 100, and report 3 of the order
+taken 120 cycles later. On 48e08f1 report 5 left at edge 138 with code 1
+(filled +5), and report 3 left at edge 258 with code 4 from its own expiry.
+Under the issue-order rule report 3 is the lowest parked sequence when the
+replay issues, so it is replayed first with code 1 and report 5 follows,
+also with code 1. The account's filled total then moves by 8, not by 5.
+
+``+test=overflow_expiry`` takes report 3 at every edge from 116 to 130 after
+report 5, each time on a new order of account 20. A report 3 taken at edge
+126 or earlier is issued ahead of the replay, which with ``delta_ready``
+high issues just before a report taken at edge 127. Report 3's code 1 word
+(filled +3) must then come before report 5's (filled +5), and the filled
+total must move by 8. From edge 127 on, report 5's code 1 word comes first
+and report 3 is a duplicate. Its code 4 word must come less than
+``PARK_AGE`` cycles after it was taken, since a report that parked can't
+leave sooner, and the filled total moves by 5. The words are compared whole,
+and the reserved total and the counters are checked after each take. The
+same sweep then takes report 4 of an order that expects 4. Taken up to edge
+126, report 4 applies and finds report 5, which is replayed as a match with
+code 0 and is not counted in ``EXPIRED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Take
+     - 48e08f1
+     - 5a953ca
+   * - Report 3 at edges 116 to 119
+     - Passes, the search starts again
+     - Passes
+   * - Report 3 at edges 120 to 126
+     - Fails: report 5's code 1 word at edge 138, report 3's code 4 word at
+       edges 258 to 264
+     - Passes: report 3's word at edges 139 to 145, report 5's 19 cycles
+       later
+   * - Report 3 at edges 127 to 130
+     - Passes
+     - Passes
+   * - Report 4 at edges 119 to 126
+     - The words are right, but ``EXPIRED`` counts report 5's replay
+     - Passes
+
+``signoff run signoff/dcr_engine.toml --only bench`` with this bench fails
+``+test=overflow_expiry`` on 48e08f1 at report 3 taken at edge 120, and
+passes all twelve runs on the RTL of 5a953ca. Built with 32 entries, the
+bench gives the same results on both. On the mend, report 3 in flight holds
+the expired replay back, so report 3's word leaves up to seven cycles later
+than report 5's would have.
+
+The mend also keeps records of the held key in their streams while the
+expired replay is offered. In four more episodes of the same run, report 40
+of an order parks, and from 95 to 125 cycles later both streams offer
+records of the order every cycle, 30 replaces and reports 1 to 30. Report 40
+must still leave within 19 x (``PARK_ENTRIES`` + 1) cycles of its age, and
+the order must then expect 41. These episodes pass on 48e08f1 as well.
+
 Limits
 ------
 
@@ -413,18 +480,13 @@ or leaves the outcome open.
   and in the full buffer's expiry at ``PARK_AGE`` 65,535, and ``PARK_AGE``
   from 65,518 to 65,534 is not run, since each value costs another wait
   of 65,536 cycles.
-* The expiry search picks its source and lowest sequence before the
-  replay issues. A report of the same key taken a few cycles before the
-  expired replay issues, once the search has ended, is issued ahead of it
-  but is not among the candidates, so a higher sequence can be replayed
-  with code 1 and the lower one later leave with code 4. A probe outside
-  the bench showed it (``PARK_AGE`` 100, report 5 of an order that expects
-  1, then report 3 taken 120 to 126 cycles later). Under the issue-order
-  rule report 3 is the lowest parked sequence when the replay issues, so
-  this is a listed fault of the RTL, with no run in the bench. The model
-  too ignores queued reports that park when it picks the lowest sequence.
-  The search's restart on a report that parks during it is not reached by
-  any run (``rtl/dcr_park.sv`` lines 235 and 236).
+* The model can't see when a record is issued. When an expired replay of
+  a higher sequence leaves while a lower report of its key still waits in
+  the model's stream queue, the model takes the lower report as issued
+  after the replay and accepts its duplicate word whenever it comes. A lower
+  report that parked and was passed over is therefore found by the timed
+  check of the directed case in ``+test=overflow_expiry``, and by
+  ``EXPIRED`` where that count is exact, but not by the matching of words.
 * A total read while records flow must have been held at or after the read,
   but no later bound is applied.
 * Register bits outside the named fields of ``STATUS`` and ``PARK_AGE`` are
@@ -435,10 +497,14 @@ or leaves the outcome open.
   search then replays it to park again), a report of an unknown kind that
   would park, and an expired replay that would be refused with code 9 or 11.
 * ``PARK_ENTRIES`` is only run at its default of 8 in sign-off, since a run
-  may not override parameters, and ``scan_en`` stays low. A build of the
-  bench with ``PARK_ENTRIES`` at 32 outside sign-off passed all twelve runs
-  on the mended parking buffer (5eaaf3c), and failed the capacity and
-  expiry steps on the one before (2574a12).
+  may not override parameters, and ``scan_en`` stays low. For a build with
+  32 entries, the default of ``PARK_ENTRIES`` is set to 32 in a copy of the
+  RTL top and of the model, and the bench is built with Verilator as
+  sign-off builds it. Such a build passed all twelve runs on the mended
+  parking buffer (5eaaf3c), and failed the capacity and expiry steps on the
+  one before (2574a12). It also passed all twelve on the held expiry
+  (5a953ca), where 48e08f1 failed the lower report of
+  ``+test=overflow_expiry``.
 * The three cases above are now settled in the interface specification (a
   report of any kind parks when ahead, removing an order searches the
   buffer, and the gap code stands over a refusal), but the traffic does not
@@ -468,7 +534,9 @@ the reset and refusal checks of this testbench, the same draw caught 100% and
 survives. With the mended parking buffer (5eaaf3c) and the bench of
 56950e0 the draw caught 30 of 30 and 19 of 20 in control logic, the
 ``EXPIRED`` bit again the survivor, and all six mutants drawn in the
-parking buffer were caught. Earlier survivors (the lowest-sequence expiry pick, a
+parking buffer were caught. With the held expiry (5a953ca) and the bench
+of 4badb14 the draw again caught 30 of 30 and 19 of 20, the ``EXPIRED``
+bit the survivor (run ``release-11``). Earlier survivors (the lowest-sequence expiry pick, a
 write response held against a slow ``bready``, a parked report that a search
 had found) each got a directed check.
 
@@ -483,6 +551,16 @@ With the mended parking buffer (5eaaf3c) and the bench of 56950e0, the
 twelve runs reach 99.75% of lines (798 of 800) and 99.65% of branches (284
 of 285). The lines not reached are the expiry search's restart,
 ``rtl/dcr_park.sv`` 235 and 236.
+With the held expiry (5a953ca) and the bench that sweeps the lower report,
+the twelve runs reach every line (826 of 826) and every branch (296 of
+296). The sweep reaches the search's restart. Line counts don't show
+whether the hold's conditions were met, so they were also counted in a
+copy of the bench outside the repository. In ``+test=overflow_expiry`` an
+order event waits 25 cycles and a report 27 cycles behind a held expired
+replay, and a loaded offer is withdrawn six times for a lower report and
+six times for a lookup. In ``+test=random +seed=2`` and
+``+test=backpressure`` a pick waits 140 cycles for another key's held
+replay, 134 of them with ``delta_ready`` low.
 
 In run ``release-1`` every bench run passed on the synthesised and on the
 final netlist, from three random starts and from all ones (sign-off's

@@ -61,6 +61,7 @@ clock-eco-3       a841575  route  +1.9      0.0       -13.0  n/m       1,384   n
 release-9         5eaaf3c  final  +7.8      0.0       +3.3   0         0       68,992  n/m
 ir-3              5eaaf3c  final  n/a       n/a       n/a    n/a       n/a     n/a     n/a
 release-10        5eaaf3c  final  +18.6     0.0       +3.2   0         0       69,096  n/m
+release-11        5a953ca  final  +9.8      0.0       +5.1   0         0       70,523  n/m
 ================  =======  =====  ========  ========  =====  ========  ======  ======  =====
 
 n/m: not measured at this stage. floorplan-narrow is the sizing check on a
@@ -176,3 +177,8 @@ the hold column is sign-off's at FF. ir-3 judged the static IR drop on its
 final database, fed at the strap ends, with the release grid and two
 heavier ones (``ir-3.rst``). release-10 is the closing run of release 1.3
 (``release-10.rst``, ``release-1.3.rst``).
+
+release-11 is the closing run of release 1.4, with the held expiry (RTL
+5a953ca). Its routed ECO left 18 router markers, which a new stage after it
+routed away, and the hold column is sign-off's at FF (``release-11.rst``,
+``release-1.4.rst``).

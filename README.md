@@ -4,26 +4,25 @@ The drop-copy reconciliation engine keeps each account's reserved and filled not
 
 The block is hardened flat as `dcr_engine` in ASAP7 on a seven-layer stack (M1 to M7) at 900 MHz, with 20 SRAM macros, in a fixed outline of 361.26 x 180.63 um.
 
-![Routed block, before fill (run release-10)](runs/routed.png)
+![Routed block, before fill (run release-11)](runs/routed.png)
 
 ## Status
 
-Release 1.3 (commit ef61c99, run `release-10`) is built and checked, and it is not signed off. Its `make signoff` from a clean clone ended SIGNOFF OPEN: every check passed but sign-off's `ir`, which is listed in `signoff/pending` (`runs/release-10.rst`). Release 1.2 (e5299b4, run `release-8`) is the last signed-off release. It carries the three parking-buffer faults that 1.3 mends, and its IR figure held every point of the M7 pins at the supply. Release 1.1 (bb970a3, run `release-5`) was signed off before it. The figures below are release-10's unless a row names another run; RTL 5eaaf3c; `runs/signoff.csv` is release-10's record, written by `signoff run --record`.
+Release 1.4 (commit 131dae3, run `release-11`) is built and checked, and it is not signed off. Its `make signoff` ended SIGNOFF OPEN: every check passed but sign-off's `ir`, which is listed in `signoff/pending` (`runs/release-11.rst`, `runs/release-1.4.rst`). Release 1.2 (e5299b4, run `release-8`) is the last signed-off release; it carries the four parking-buffer faults that 1.3 and 1.4 mend, and its IR figure held every point of the M7 pins at the supply. Release 1.3 (ef61c99, run `release-10`) was not signed off either, for the same `ir` row, and carries the fourth fault. Release 1.1 (bb970a3, run `release-5`) was signed off before 1.2. The figures below are release-11's unless a row names another run; RTL 5a953ca; `runs/signoff.csv` is release-11's record, written by `signoff run --record`.
 
-Release 1.3 changes:
+Release 1.4 changes:
 
-- The parking buffer counts a replay's entry as taken until the replay is decided, and a replay that must park again keeps its place; an entry's age no longer wraps past its expiry at `PARK_AGE` 65,518 and above; due entries are searched, and replays offered, in turn by entry, so a report leaves within 19 x (`PARK_ENTRIES` + 1) cycles of its age (*Interface of the drop-copy reconciliation engine*, Reports and sequences). Each fault has a directed case that fails on the RTL before the mend and passes after (*Verification*, Parking-buffer faults).
-- The M7 straps, which are the supply pins, run to the die's north and south edges, and sign-off's IR analysis feeds each rail only at the ends of its straps, where the chip can join them on a stack with nothing above M7.
-- Global route is judged by the router's own per-layer overflow, and the tree stage's scan stitch removes the buffers that it leaves without load or driver. Run `release-9` stopped on each in turn (`runs/release-9.rst`).
+- An expired replay is held while a record of its key is between issue and U0, and records of that key wait in their streams once it is offered. A lower report of the key that parks meanwhile is replayed as expired in its place, and one that a lookup matches meanwhile is replayed as a match (*Interface of the drop-copy reconciliation engine*, Reports and sequences). The directed case in `+test=overflow_expiry` fails on 48e08f1 for a lower report taken 120 to 126 cycles after the expiring one and passes on 5a953ca (*Verification*, Parking-buffer faults).
+- A flow stage after the routed ECO (`flow/markers.tcl`) routes again, on new guides, the nets around router markers that the ECO's own passes leave, and moves the cells of paths within 5 ps of setup at SS to a faster flavour. In run `release-11` the ECO left 18 markers after each of its passes, and the stage left none.
 
 Missed, each with its row in `signoff/pending`:
 
 - Static IR drop: 25.6% on `VDD` and 24.1% on `VSS` against 3%. Fed at the strap ends, the block's current runs up to 90 um along the straps. Three heavier grids drawn over release-9's layout (`runs/ir-3.rst`) gave 9.3% with M7 straps of the widest legal width, twice as many, and 3.04% with M7 given almost wholly to the grid, which leaves nothing of the 3% for the chip. On this stack the block needs supply feeds along each strap at most about 30 um apart, from a layer above M7 (*Integration of the drop-copy reconciliation engine*, Supply pins and IR drop).
-- `clk` skew on the final database, 44.6 / 34.3 / 29.6 ps at SS / TT / FF against the plan's 35 / 25 / 20; the tree stage gave 30.9 / 22.1 / 23.7 ps, so FF missed there too this time (release-8: 32.6 / 19.3 / 18.0).
-- Hold cells at flop D and SI pins, 452 (287 D, 165 SI) against at most 177, and at SRAM inputs, 784, within 1.1's 2,787 but above the plan's need.
-- Total power, 144.6 mW at TT on the workload against at most release 1.1's 143.7.
+- `clk` skew on the final database, 52.9 / 37.8 / 31.7 ps at SS / TT / FF against the plan's 35 / 25 / 20; the tree stage gave 35.2 / 22.7 / 27.8 ps, so SS and FF missed there too (release-10: 30.9 / 22.1 / 23.7).
+- Hold cells at flop D and SI pins, 486 (317 D, 169 SI) against at most 177, and at SRAM inputs, 458, within 1.1's 2,787 but above the plan's need.
+- Total power, 144.8 mW at TT on the workload against at most release 1.1's 143.7.
 
-A fault found by a probe stays open with no run in the bench: the expiry search picks its key's lowest sequence before the expired replay issues, so a lower report of the same key taken in the few cycles before that is passed over (*Verification*, Limits). No ECO script or patch of release 1.2 is tied to its netlist: the routed ECO stage (`flow/eco.tcl`) ran again on release 1.3's layout, so nothing of 1.2 is kept outside the build.
+No ECO script or patch of an earlier release is tied to its netlist: the routed ECO (`flow/eco.tcl`) and the marker stage ran on release 1.4's layout in the build, so nothing of 1.3 is kept outside it.
 
 The power, the IR drop and every timing figure through an SRAM or register file rest on the kit's typical-only SRAM views and are estimates.
 
@@ -33,11 +32,11 @@ The power, the IR drop and every timing figure through an SRAM or register file 
 | Murphi models | pass, under five minutes each | `make model` (`doc/model.rst`) |
 | testbench, 12 runs | all pass on the RTL, the synthesised and the final netlist | sign-off `bench` and `gatesim` |
 | mutants | 30 of 30, and 19 of 20 in control logic | sign-off `mutants`; the survivor in `doc/verification.rst` |
-| coverage | 99.75% of lines, 99.65% of branches | sign-off `coverage`; also in CI |
+| coverage | 100% of lines and of branches | sign-off `coverage`; also in CI |
 | RTL match | every output, register clock and reset proved equal to the RTL; 152 register next states of the multiplier rest on 64 random runs | sign-off `rtl` |
 | power grid | connected; IR drop open, 25.6% on VDD fed at the strap ends | sign-off `grid`, `ir` |
 | routing | 0 violations, nothing above M7 | sign-off `routing`, `drc`, `lvs` |
-| setup and hold | met at SS, TT and FF in both modes | sign-off `slack`; worst paths in `runs/release-10-paths.txt` |
+| setup and hold | met at SS, TT and FF in both modes | sign-off `slack`; worst paths in `runs/release-11-paths.txt` |
 | hand-off views | LEF, Liberty SS/TT/FF, SPEF, netlist, stand-alone SDC of each mode, GDS; read back by `scripts/check_views` (18 of 18) | `make views` |
 | own checks | floorplan, scan shift through every chain, four-state, SLVT share, GDS layers: all pass | `build/signoff/summary.txt` |
 
@@ -45,27 +44,27 @@ The power, the IR drop and every timing figure through an SRAM or register file 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +18.6 ps at SS (outputs included); +74.7 ps at TT, +99.1 ps at FF, both modes; estimates through the SRAMs | release-10 |
-| hold, every corner, both modes | 0 ps | +24.0 ps at SS, +8.8 ps at TT, +3.2 ps at FF | release-10 |
-| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 410.8 ps against 361.5 ps for `clk` at SS, 303.2 against 277.0 at TT, 240.7 against 229.8 at FF (`clk_ctl` balanced at FF) | release-10 |
-| clock-pin slew | 60 ps at TT | 30.2 ps | release-10 |
-| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 23.7 / 22.1 / 30.9 ps at FF / TT / SS, FF missed; final database 29.6 / 34.3 / 44.6 ps at FF / TT / SS, missed | release-10 |
-| insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 396.6 ps at the tree stage, 361.5 ps on the final database | release-10 |
-| hold cells (from release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 452 (287 D, 165 SI), missed; SRAM inputs 784, within 2,787, above the plan's need | release-10, tree-I |
-| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 25.6 ps of the mean (55.6 allowed) | release-10 |
-| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.97 ns | release-10 |
-| full scan, 16 balanced chains | within one flop | 739 to 740 flops, 5 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-10 |
-| SLVT share | at most 28% of instances | 17.2% (11,858 of 69,096; `scripts/slvt_share` on the final database) | release-10 |
-| no unknown control output after reset | none | passes (`scripts/four_state`) | release-10 |
+| core clock at SS, 0.63 V, 100 C with OCV | 1,111 ps | setup +9.8 ps at SS (outputs included); +64.7 ps at TT, +94.0 ps at FF, both modes; estimates through the SRAMs | release-11 |
+| hold, every corner, both modes | 0 ps | +15.5 ps at SS, +7.0 ps at TT, +5.1 ps at FF | release-11 |
+| control clock | 2,222 ps, edge-aligned with `clk` | mean register arrival 434.1 ps against 392.1 ps for `clk` at SS, 320.2 against 300.8 at TT, 253.8 against 249.5 at FF (`clk_ctl` balanced at FF) | release-11 |
+| clock-pin slew | 60 ps at TT | 38.5 ps | release-11 |
+| clock skew (plan target) | 20 ps at FF, about 25 at TT, 35 at SS | tree stage 27.8 / 22.7 / 35.2 ps at FF / TT / SS, FF and SS missed; final database 31.7 / 37.8 / 52.9 ps at FF / TT / SS, missed | release-11 |
+| insertion delay of `clk` at SS | at most release 1.1's 448.7 ps | 421.3 ps at the tree stage, 392.1 ps on the final database | release-11 |
+| hold cells (from release 1.2) | flop D and SI at most 177; SRAM inputs at most 2,787 and as the plan derives | flop D and SI 486 (317 D, 169 SI), missed; SRAM inputs 458, within 2,787, above the plan's need | release-11 |
+| port budgets | orders 445, reports 555, outputs 500, AXI 1,000 ps | met; port registers within 29.2 ps of the mean (55.6 allowed) | release-11 |
+| modes | `func` and `shift` at 200 MHz | both timed at SS, TT, FF; shift setup +1.96 ns | release-11 |
+| full scan, 16 balanced chains | within one flop | 741 to 742 flops, 5 lockup latches, chains ordered by the built tree; `scripts/scan_shift` passes every chain of the final netlist | release-11 |
+| SLVT share | at most 28% of instances | 16.5% (11,617 of 70,523; `scripts/slvt_share` on the final database) | release-11 |
+| no unknown control output after reset | none | passes (`scripts/four_state`) | release-11 |
 | die area | at most 65,260 um2 | 65,254 um2 (361.26 x 180.63 um) | sign-off `goals` |
-| starting utilization | 52% | 52.0% at placement with scan flops and taps | release-10 |
-| static IR drop | at most 3% per rail, shared with the chip | 25.6% on VDD and 24.1% on VSS, fed at the M7 strap ends; missed (1.95% and 2.26% with the M7 pins held along their length, as up to 1.2) | release-10, ir-3 |
-| power | at most release 1.1's 143.7 mW at TT (from release 1.2) | 144.6 mW at TT on the workload, missed; an estimate | release-10, rebuild-1.1 |
-| parking expiry | within 19 x (`PARK_ENTRIES` + 1) cycles of the age (specification) | 143 at most in `+test=expiry_delay`, 171 allowed | release-10 |
+| starting utilization | 52% | 52.2% at placement with scan flops and taps | release-11 |
+| static IR drop | at most 3% per rail, shared with the chip | 25.6% on VDD and 24.1% on VSS, fed at the M7 strap ends; missed (1.95% and 2.26% with the M7 pins held along their length, as up to 1.2) | release-11, ir-3 |
+| power | at most release 1.1's 143.7 mW at TT (from release 1.2) | 144.8 mW at TT on the workload, missed; an estimate | release-11, rebuild-1.1 |
+| parking expiry | within 19 x (`PARK_ENTRIES` + 1) cycles of the age (specification) | 143 at most in `+test=expiry_delay`, 171 allowed | release-11 |
 | record-to-output latency | at most 12 cycles | 11 cycles | sign-off `goals` |
 | throughput | 1,000 records per 1,000 cycles | 1,000 | sign-off `goals` |
-| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-10 |
-| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 69,096 in the final netlist; 1,245 of them hold cells (3,334 in release 1.1) | release-10 |
+| no shapes on M8, M9 or their vias | none | none (`scripts/gds_layers` on the final GDS) | release-11 |
+| placed cells | about 48,000 (first plan); about 75,000 (corrected plan, `doc/plan.rst`, Overflow and size) | 70,523 in the final netlist; 986 of them hold cells (3,334 in release 1.1) | release-11 |
 
 ## Runs
 
@@ -97,6 +96,7 @@ The power, the IR drop and every timing figure through an SRAM or register file 
 | release-9 | ba991ad to cts, 70db043 from global route, 622d348 sign-off | first closing run of release 1.3: mended parking buffer, M7 straps to the die edges, IR fed at the strap ends | global route stopped on 2 gcells that the router's report listed with 0 overflow on every layer; gate changed; sign-off FAIL on 3 undriven repair buffers left by the scan stitch, `ir` open (`runs/release-9.rst`) |
 | ir-3 | trial | sign-off's `ir` on release-9's final database, fed at the strap ends, with the release grid and two heavier ones drawn over it | 25.6%, 9.3% and 3.04% on VDD; 39.5% fed at the north ends only; 1.95% with the pins held along their length (`runs/ir-3.rst`) |
 | release-10 | ba991ad to scan, ef61c99 from the tree stage | closing `make signoff` of release 1.3 | SIGNOFF OPEN: 27 checks pass, `ir` open in `signoff/pending`; own checks pass; release 1.3, not signed off (`runs/release-10.rst`, `runs/release-1.3.rst`) |
+| release-11 | 5a953ca to the ECO, fa2f607 from the marker stage, 131dae3 sign-off | closing `make signoff` of release 1.4: the held expiry, and a stage that routes the nets round the ECO's router markers again | SIGNOFF OPEN: 27 checks pass, `ir` open in `signoff/pending`; own checks pass; release 1.4, not signed off (`runs/release-11.rst`, `runs/release-1.4.rst`) |
 
 Every run that decided something has a record in `runs/` and a row in `runs/index.rst`.
 
@@ -105,7 +105,7 @@ Every run that decided something has a record in `runs/` and a row in `runs/inde
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, as `.ci/run` calls them, in about 20 minutes: sign-off's lock, design, bench, coverage and mutant checks; the flow through placement and scan; sign-off's early constraint check on the placed database; the floorplan, SLVT, four-state, GDS-layer and scan-shift checks, and the rebuild comparison, each also on a spoiled input, which must fail |
-| `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees with the chains ordered again, global route with hold repair, detailed route, the routed ECO, fill and GDS), `signoff run --record` with every check, and the own checks on the final database. It took 1.9 hours on 15 cores in run release-10 (the flow 76 minutes, sign-off 20), 2.2 in release-8 and 4.3 in release-7 on a slower machine; the summary is in `build/signoff/summary.txt` |
+| `make signoff` | the whole build to GDS and views (synthesis, floorplan, grid, placement, scan, clock trees with the chains ordered again, global route with hold repair, detailed route, the routed ECO, the routing of the nets round the ECO's router markers, fill and GDS), `signoff run --record` with every check, and the own checks on the final database. In run release-11 its stages took 3.3 hours on 15 cores (the ECO 61 minutes and the marker stage 22 of them) and sign-off with the own checks 51 minutes, against 1.9 hours in release-10, 2.2 in release-8 and 4.3 in release-7 on a slower machine; the summary is in `build/signoff/summary.txt` |
 | `make views` | the hand-off views in `build/views/` from the final database: GDS, LEF abstract, Liberty of each corner, SPEF, netlist and the stand-alone SDC of each mode, each read back by `scripts/check_views`, which fails on a spoiled view |
 | `make finish` | the build to GDS alone, each stage rerun only when the content of its inputs changed |
 | `make model` | the two Murphi models with rumur (outside CI) |
