@@ -24,6 +24,8 @@ Missed, each with its row in `signoff/pending`:
 
 No ECO script or patch of an earlier release is tied to its netlist: the routed ECO (`flow/eco.tcl`) and the marker stage ran on release 1.4's layout in the build, so nothing of 1.3 is kept outside it.
 
+Weaknesses found while building 1.4 and left open: `flow/markers.tcl` repeats the flavour table and the report reading of `flow/eco.tcl`, since sharing them would change the ECO's inputs and run it again; no second build has shown that the marker stage repeats; and the final skew rose at every corner against release 1.3 with no cause found (`runs/release-11.rst`).
+
 The power, the IR drop and every timing figure through an SRAM or register file rest on the kit's typical-only SRAM views and are estimates.
 
 | item | state | evidence |
